@@ -1,0 +1,468 @@
+==============================
+Gauja-PFE Verification
+==============================
+
+Gauja-PFE is verified by one self-checking testbench, ``gauja_pfe_tb``,
+written from the Gauja-PFE Interface and the Gauja-PFE Test Logic documents.
+The block stands once as ``dut`` with its default parameters. The bench
+drives the west port as a host, the east port as the flit layer with a
+remote memory behind it, and the north port as a TAP controller. A
+reference model checks every answer at the west port, and each agent checks
+the rules of its own port. The bench is built by Verilator with
+``--binary --timing`` and runs once per entry of the run table in
+section 5, each entry with ``+period_ns=1.111`` added.
+
+1 Testbench
+===========
+
+1.1 Structure
+-------------
+
+The bench is made of the files below, one module or package each.
+
+=======================  ===================================================
+File                     Contents
+=======================  ===================================================
+tb/gauja_pfe_tb.sv       clocks, host, port monitor, test sequences
+tb/pfe_ref_model.sv      reference model and west port scoreboard
+tb/pfe_flit_model.sv     flit layer and remote memory at the east port
+tb/pfe_tap_agent.sv      TAP driver with a reference model of the TAP
+tb/pfe_tb_pkg.sv         packet fields, register offsets, remote data,
+                         random numbers, verdict
+=======================  ===================================================
+
+The project's macro models (models/fakeregfile_*.sv) stand for the macros
+in every run. The bench reads no input file. Every stimulus comes from its own
+generators, seeded by ``+seed`` (default 1), so a run repeats exactly.
+
+1.2 Timing of stimulus and sampling
+-----------------------------------
+
+Every input of the clk domain changes at the falling edge of ``clk``. All
+agents sample at a strobe a quarter period before the rising edge, where
+inputs and outputs hold the values that the rising edge takes. A transfer
+is counted in the cycle whose rising edge sees valid and ready high. Cycle
+numbers in messages and figures count these strobes. The TAP is driven at
+20 ns per ``tck`` period, with ``tms`` and ``tdi`` set after the falling
+edge and ``tdo`` sampled just before the rising edge. ``tck`` stops between
+scans, and the gaps between scans are random, so that ``tck`` edges fall at
+every phase of ``clk``.
+
+Both resets are asserted at the start. ``trst_n`` falls two cycles after
+time zero, so that a two-state simulator sees the edge of the asynchronous
+reset. No output is judged before the reset has acted. The reference model
+arms itself at the first cycle in which ``e_active`` is low and ``rst_n``
+has been low for three cycles, and the flit layer model waits for that.
+
+1.3 Verdict
+-----------
+
+A run ends with ``BENCH PASS`` when every check held. The first failed
+check prints ``BENCH FAIL:`` with its reason and the cycle, and ends the
+run. Every wait has its own time-out, and a watchdog ends any run after
+400,000 cycles.
+
+2 Reference model
+=================
+
+2.1 Remote memory
+-----------------
+
+Each 64 B line of the remote memory holds data that is a function of its
+line address and of a version number. A test raises the version of a line
+to model a remote write. The flit layer model answers a read with the
+version that the line had when its ``e_req`` was seen. Data that the block
+must drop (stray and repeated beats) is the bitwise inverse of real data,
+so a wrongly taken beat shows in the response check.
+
+2.2 Answers and order
+---------------------
+
+The model decodes every transferred request packet and keeps one queue of
+open reads per ID and one queue of configuration and error answers. Each
+response beat is checked as follows:
+
+- A data beat must belong to the oldest open read of its ID, carry the next
+  line of that read in ascending order, and carry the next beat of that
+  line. The four beats of a line must be four consecutive transfers.
+- The data must be the remote data of that half line in a version no older
+  than the floor of that line when the read was accepted (section 2.3), and
+  no newer than the present version.
+- ``w_rsp_last`` must be high exactly on beat 3 of the last line.
+- A configuration or error answer must be the oldest such answer, with its
+  packet's ID and status, and ``w_rsp_last`` high. The bench takes
+  ``w_rsp_beat`` 0 for every single-beat answer.
+- Once ``w_rsp_valid`` is high, it and every response output must hold
+  until the beat is taken.
+
+A packet is malformed under the rules of section 2.1 of the interface, and
+then expects one error answer with zero data.
+
+2.3 Data that may be old
+------------------------
+
+The model keeps a floor version per line. A read accepted after the floor
+was raised must return data at least that new. The floor of every line is
+raised to the present version after a reset of the clk domain, after every
+memory test, and for a FLUSH when its answer is seen. A FLUSH takes the
+versions of the time it was accepted. A test raises the floor of single
+lines where it knows that no copy can remain (a line read by demand, whose
+copy has ended, with prefetch disabled). Between these points a read may
+return either version, as section 5.2 of the interface allows.
+
+2.4 Registers
+-------------
+
+The model checks every configuration read as given below. The bench marks
+the block as quiet once every read and return has ended, no speculative
+read has appeared for 64 cycles and the flit layer has stopped granting
+credits. The counters and STATUS are then exact.
+
+=============  ==========================================================
+Register       Check
+=============  ==========================================================
+CTRL           the masked value of the last write accepted before the
+               read, or of a write accepted after it and answered first
+FLUSH          zero
+STATUS         quiet: credits held by the flit layer's count, nothing in
+               flight, no open request. Otherwise unused bits zero,
+               credits at most 64, entries at most IFT_ENTRIES + 2
+PARAMS         0x4750 and RET_CREDITS 8, IFT_ENTRIES from 24 to 48 and
+               the same on every read
+DEMAND_READS   quiet: twice the lines of every read accepted since reset.
+               Otherwise at least the value of the reads fully answered
+               and at most that of the reads accepted, never falling
+BUFFER_HITS    at most DEMAND_READS, never falling
+SPEC_READS     at most the east reads seen, never falling
+DROPPED_BEATS  quiet: the stray and repeated beats sent since reset
+MALFORMED      quiet: the malformed packets accepted since reset
+=============  ==========================================================
+
+When DEMAND_READS, BUFFER_HITS and SPEC_READS are read in one quiet period,
+DEMAND_READS minus BUFFER_HITS plus SPEC_READS must equal the east reads
+seen since reset, since every east read is either a demand read that found
+nothing to merge with or a speculative read.
+
+2.5 East reads and prefetch depth
+---------------------------------
+
+The model counts the east reads and knows the lines that open reads still
+need. An east read of any other line is speculative. After a CTRL write
+that disables prefetch has been answered, and from 64 cycles after the
+Update-DR of a memory test until the test ends, every east read must fetch
+a needed line. The 64-cycle margin lets speculative reads that were already
+queued drain.
+
+The prefetch depth is checked on four sequential streams of six 512 B reads
+each, 1 GB apart, at depths 0, 1, 2, 4, 8 and 15. At depth 0 no speculative
+read may be sent. Otherwise every speculative read must lie in a stream
+trained so far, at most the depth past the stream's last line, and at a
+depth of 4 or more each new stream must get at least one. The interface
+gives the depth as an upper bound, so a design that stops short of it
+passes.
+
+2.6 Reset
+---------
+
+``e_active`` must fall within 8 cycles of ``rst_n`` and never fall without
+it. While it is low, ``w_req_ready``, ``w_rsp_valid`` and ``e_req_valid``
+must be low. Transfers between ``rst_n`` falling and ``e_active`` falling
+are discarded by the reset, so the model ignores them. A reset empties the
+model's queues and returns its register model to the reset values.
+
+3 Flit layer model
+==================
+
+The flit layer model obeys the rules below and checks the block's side of
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule of the flit layer
+     - Check of the block
+   * - grants at most one request credit per cycle, up to a limit of at
+       most 64 granted and unused
+     - a read only with a credit granted in an earlier cycle, so a credit
+       is never used in the cycle it arrives
+   * - sends a read's two beats at least a round trip after its
+       ``e_req``, in either order, interleaved with other reads, one beat
+       per cycle
+     - a tag from 0 to IFT_ENTRIES + 1, never reused before both beats of
+       its read have been sent, and no second read of a line while one is
+       in flight, unless a FLUSH was accepted before the new read and
+       answered after the old one was sent
+   * - sends a beat only with a return credit in hand
+     - RET_CREDITS pulses after ``e_active`` rises, then one pulse per beat.
+       A pulse is due two cycles after its beat, or one cycle after the
+       deadline of the pulse before it if that is later. A pulse that no
+       beat earned fails.
+   * - while ``e_active`` is low, sends nothing, clears both pools, keeps
+       each old read for its round trip and then discards it
+     - no return credit while ``e_active`` is low, and ``e_req_credit``
+       pulses given in reset (on purpose, in the reset run) are not counted
+       by the block
+   * - after ``e_active`` rises, grants no request credit until every old
+       read has been discarded
+     - checked on the model itself, where a grant before the last old
+       read's round trip has passed fails the run
+
+The round trip, the order of beats, the gap between a read's halves, the
+credit limit and the rates of grants and beats are set by each test, and
+drawn at random in the random and reset runs. On request the model sends
+beats that the block must drop: tags above IFT_ENTRIES + 1, free tags inside
+the table while nothing is being looked up, and a second copy of a half that
+has landed while the other half has not.
+
+4 Host model
+============
+
+The host keeps ``w_req_valid`` and the packet steady until the packet is
+taken, except across a reset of the block, drives noise on ``w_req_pkt``
+while ``w_req_valid`` is low, and leaves gaps between packets at a set rate. It drives ``w_rsp_ready`` high,
+at a random rate, or low for as long as a test holds it. Configuration
+packets carry noise in every field that the interface says is ignored.
+
+A port monitor counts response transfers and east reads for the figures.
+It also counts memory tests from the ports: a memory test keeps
+``w_req_ready`` low on an idle block for over a thousand cycles, so a
+closure of ``w_req_ready`` that lasts 64 cycles while nothing is open, and
+ends with ``w_req_ready`` high again, is counted as one test. A reset cuts a
+closure without a count.
+
+5 Runs
+======
+
+The runs are listed below with what each covers. R1 to R7 are the findings
+of the first design review and S1 to S6 the cases of the second review, as
+numbered in the Gauja-PFE Design Review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Coverage
+   * - test=workload
+     - 512 B reads on sequential and 4 KB strided streams at a round trip of
+       2 x IFT_ENTRIES, then 128 B reads at a 2 KB stride. Full rate on both
+       (R3, S3).
+   * - test=latency
+     - eight uncontended 128 B reads at scattered addresses, halves in
+       either order
+   * - test=random,seed=1 and test=random,seed=2
+     - twelve epochs of random traffic with random flit layer and host
+       settings: one ID or many, hot lines read by several IDs, streams that train
+       the stride detector, eight addresses on one set, random addresses up
+       to the top of the address space, configuration and malformed packets,
+       remote writes and FLUSH. Every third epoch crowds a few sets with
+       slow returns and a slow host. Then P, Q, S on one set (R1), 128 B and
+       512 B requests back to back (R2), and requests up to the open limit
+       with the host holding ``w_rsp_ready`` low, on distinct lines and on
+       one common 512 B block.
+   * - test=config
+     - every register at reset, CTRL writes with every bit, malformed
+       packets of every kind, writes to read-only registers, configuration
+       packets among reads, a line changed remotely between two reads,
+       prefetched lines changed remotely before a FLUSH (S1), and the
+       prefetch depth (section 2.5)
+   * - test=returns
+     - every tag of the table before its first use, stray tags above the
+       table and repeated halves among traffic, and every free tag inside
+       the table in turn, each dropped, counted and credited (R5)
+   * - test=reset
+     - rst_n alone at 4 cycles and longer from ten random traffic states, a
+       request waiting in reset and taken in the first cycle after it,
+       request credit pulses during reset, the return credit pulses after
+       each reset (R3, R5, S2). rst_n in each of the 24 cycles after the
+       Update-DR of a start, and a start written while rst_n is held (R7).
+   * - test=tap_reset
+     - traffic with ``trst_n`` held and ``tck`` stopped (R6), ``trst_n``
+       pulses followed by the first ``tck`` edges (S6), ``trst_n`` at 20 ns
+       in mid-traffic, mid-scan and during a memory test, and both resets
+       together in mid-traffic and during a memory test (R7)
+   * - test=mbist
+     - a memory test on an idle block after remote writes to buffered
+       lines, then traffic (R4, R7), a test requested in mid-traffic, a test
+       requested while the host holds responses in staging (S5), and rst_n
+       during a test (R7)
+   * - test=mbist_fault,sram_fault=u_staging_ram2 and
+       test=mbist_fault,sram_fault=u_tag_ram1
+     - a fault in one macro, whose fail flag alone must be set
+   * - test=tap
+     - transition tour of the TAP controller with compact response
+       checking, every instruction code and its register length, and the
+       handshake of section 6.2 (R7)
+
+The plusargs list for the run table is, in order: ``+test=workload``,
+``+test=latency``, ``+test=random +seed=1``, ``+test=random +seed=2``,
+``+test=config``, ``+test=returns``, ``+test=reset``, ``+test=tap_reset``,
+``+test=mbist``, ``+test=mbist_fault +sram_fault=u_staging_ram2``,
+``+test=mbist_fault +sram_fault=u_tag_ram1`` and ``+test=tap``.
+
+6 TAP tests
+===========
+
+6.1 Transition tour
+-------------------
+
+The TAP controller and its registers are modelled in the bench. The tour
+takes each of the 32 transitions of the controller once, and after each one
+applies the shortest ``tms`` sequence whose ``tdo`` response tells the state
+reached from every other state with the same registers. This follows the
+checking of communicating automata in "Testing of interacting discrete
+systems" (chapter 4, section 4.1). Run-Test/Idle, Update-DR and Update-IR
+differ only by the update itself, so they are identified as one state, and
+the update is checked by its effect on the next scan. The instruction codes
+shifted during the tour are chosen so that no rotation of them is
+MBIST_START, so the tour starts no memory test.
+
+The responses of each transition and its identifying sequence are
+compressed into a CRC-32 signature and a count of ones, and compared with
+the model's at the end of each segment, after the signature analysis of
+"Methods of compact testing and self-diagnosis of digital devices"
+(chapter 1). A mismatch names the transition that caused it. Every
+instruction code is then loaded and a pattern and its inverse are shifted
+through the selected register, so that each bit of each register is seen
+at 0 and at 1, a set of responses with no constant column (chapter 3 of the
+same work). Outside the tour every ``tdo`` bit is compared with the model.
+
+6.2 Handshake between the TAP and the clk side
+----------------------------------------------
+
+The TAP side and the clk side of a memory test are two communicating
+automata. Following "Testing of interacting discrete systems" (chapter 3,
+section 3.4.1), each state of the pair is reached from a reset by a fixed
+sequence, each input is then applied once, and the pair must settle, with
+``busy`` low and no further test started. Inputs may reach both sides in
+the same window (chapter 4, multiple stimulation), as when both resets are
+asserted together. The expected outcomes are given below (done, aborted,
+tests counted after the input).
+
+=========  =============  =============  =============  =============  =============
+State      MBIST_START 1  MBIST_START 0  trst_n         rst_n          both resets
+=========  =============  =============  =============  =============  =============
+idle       1, 0, 1        0, as before,  0, as before,  0, as before,  0, as before,
+                          0              0              0              0
+pending    1, 0, 1        1, 0, 1        0, 1, 0        0, 1, 0        0, 1, 0
+running    1, 0, 1        1, 0, 1        0, 1, 1        0, 1, 0        0, 1, 0
+done       1, 0, 1        1, 0, 0        0, 0, 0        1, 0, 0        0, 0, 0
+=========  =============  =============  =============  =============  =============
+
+A pending test is held by a response that the host does not take. In the
+running state a trst_n ends the closure early, which counts once. Where
+rst_n meets a start in the crossing (the reset run), the specification
+does not fix the outcome. The bench then accepts either an aborted request
+with no test after the reset, or exactly one test that completes.
+
+7 Figures
+=========
+
+The runs print the figures below. The bench fails a run whose figure
+misses its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 10 46
+
+   * - Figure
+     - Run
+     - Limit
+     - Measured from
+   * - rsp_beats_per_kcycle
+     - workload
+     - >= 999
+     - response transfers in a 4,000-cycle window after 600 cycles
+   * - east_reads_per_kcycle
+     - workload
+     - >= 499
+     - east reads in the same window
+   * - strided_rsp_beats_per_kcycle, strided_east_reads_per_kcycle
+     - workload
+     - >= 999, >= 499
+     - as above, with 128 B reads at a 2 KB stride
+   * - req_to_east_cycles
+     - latency
+     - <= 6
+     - request transfer to the first ``e_req`` of that request, worst of
+       eight
+   * - ret_to_rsp_cycles
+     - latency
+     - <= 8
+     - the return beat that completes a 128 B line to the first cycle of
+       ``w_rsp_valid`` for it, worst of eight
+   * - mbist_cycles
+     - mbist
+     - <= 19,999
+     - the Update-DR of MBIST_START to the cycle in which ``w_req_ready``
+       is high again after the test
+
+8 Checks seen to fail
+=====================
+
+Each check was made to fail once by a bad input planted in a scratch copy
+of the bench, one per run, with the message given. The copy is not kept.
+
+========================  ============================  ===========  ========================
+Check                     Bad input                     Run          Message begins
+========================  ============================  ===========  ========================
+response data             one data bit flipped          workload     model: ID ... data
+beat order                beat number changed           workload     sends beat
+last flag                 last inverted                 workload     has last
+ID order                  ID changed inside a line      workload     data beat for ID
+answer status             read answered as write        config       answer status
+answer data               data bit in a write answer    config       carries data
+single-beat answer        last low on an answer         config       single-beat answer
+CTRL value                bit 4 flipped                 config       CTRL reads
+PARAMS value              bit 9 flipped                 latency      PARAMS reads
+STATUS when quiet         bit 0 flipped                 config       STATUS reads
+counter when quiet        DEMAND_READS bit flipped      config       counter 0x10
+east read balance         one east read counted twice   config       ... differs from
+outputs held              data changed while held       random       changed before
+ports quiet in reset      w_req_ready high in reset     reset        port active in reset
+e_active falls            e_active seen high            reset        did not fall
+no speculation            speculation off throughout    random       speculative east read
+dropped beats             one more beat expected        returns      counter 0x1c
+request credit            one grant not counted         random       without a request credit
+tag range                 table taken as 8 entries      workload     outside 0 to
+tag reuse                 tags held 8 cycles longer     workload     reused before
+one read per line         lines compared on bits 41:4   workload     second east read
+return credit late        one pulse ignored             workload     not granted
+return credit unearned    one beat not owed             workload     no beat earned
+return credit in reset    pulse seen in reset           reset        while e_active is low
+flit layer rule (S2)      grants with old reads out     reset        before the old reads
+tdo bit                   one tdo bit inverted          tap          tap: tdo
+tour signature            one bit inverted in the tour  tap          transition ... signature
+test outcome              a fail flag forced            mbist        no fail flag
+failing macro             the next macro expected       mbist_fault  expected only fail flag
+no test started           a start during the S6 round   tap_reset    closed the ports
+handshake closures        two tests expected            tap          closed 1 times
+full rate                 round trip 3 x IFT_ENTRIES    workload     below full rate
+latency limit             east reads seen 5 late        latency      latency over the limit
+memory test length        limit set to 1,000            mbist        memory test took
+watchdog                  limit set to 3,000 cycles     random       watchdog
+drain time-out            returns held                  returns      not drained
+first access after reset  rise cycle moved by one       reset        request after reset
+e_active without rst_n    e_active seen low once        workload     fell without rst_n
+prefetch depth            window one line shorter       config       beyond depth
+wait time-out             one wait cut to 5 cycles      returns      not seen within
+========================  ============================  ===========  ========================
+
+9 Not checked
+=============
+
+The points below are not checked by the bench.
+
+- The open request limit. Section 2.3 of the interface bounds open requests
+  at 64 but does not say when a request stops counting, so the bench only
+  fills the block and prints the largest count seen by the host.
+- The time from the end of a reset to ``e_active`` and to ``w_req_ready``.
+  The bench requires ``e_active`` to fall within 8 cycles of ``rst_n`` and
+  prints the delays of ``e_active``.
+- Speculative reads in number, and in address beyond the bound of section
+  2.5. Their absence is checked where the interface rules them out, and
+  their count in the balance of section 2.4.
+- Stuck-at-0 faults on the fail flags other than those of u_staging_ram2
+  and u_tag_ram1, which only a fault in each macro would show.
+- Scan, which the bench holds off (``test_mode`` and ``scan_en`` at 0).

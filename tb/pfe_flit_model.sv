@@ -1,0 +1,353 @@
+// ============================================================================
+// pfe_flit_model.sv      Flit layer and remote memory at the east port
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module pfe_flit_model
+  import pfe_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         strobe,
+  input  longint       cycle,
+
+  input  logic         e_req_valid,
+  input  logic [41:0]  e_req_addr,
+  input  logic [5:0]   e_req_tag,
+  output logic         e_req_credit,
+  output logic         e_ret_valid,
+  output logic [255:0] e_ret_data,
+  output logic [5:0]   e_ret_tag,
+  output logic         e_ret_beat,
+  input  logic         e_ret_credit,
+  input  logic         e_active,
+  input  logic         armed,
+
+  input  longint       flush_cycle,
+  input  longint       flush_answer,
+  output int unsigned  strays_sent,
+  output int unsigned  credits_held
+);
+
+  // ==========================================================================
+  // Knobs
+  // ==========================================================================
+
+  int              credit_limit    = MAX_REQ_CREDITS;
+  int              credit_percent  = 100;
+  int              trip_min        = 40;
+  int              trip_max        = 40;
+  int              half_gap_max    = 1;
+  bit              shuffle         = 0;
+  int              beat_percent    = 100;
+  bit              hold_returns    = 0;
+  bit              credit_in_reset = 0;
+  int              ift_entries     = 0;
+  int              stray_far       = 0;
+  int              stray_near      = 0;
+  int              repeat_half     = 0;
+  int              near_tag        = 0;
+  longint unsigned seed            = 1;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  typedef struct {
+    bit              valid;
+    longint unsigned line;
+    int unsigned     version;
+    longint          request_cycle;
+    bit              sent [2];
+    longint          due [2];
+  } read_t;
+
+  read_t       reads [64];
+  longint      released [64];
+  longint      old_due [$];
+  longint      old_due_latest = 0;
+  longint      deadline [$];
+  longint      last_deadline  = 0;
+  int          granted_unused = 0;
+  int          ret_credits    = 0;
+  bit          active_before  = 0;
+
+  longint      req_cycle [longint unsigned];
+  longint      complete_cycle [longint unsigned];
+  longint      beats_sent                        = 0;
+  longint      reads_seen                        = 0;
+  int          outstanding                       = 0;
+
+  logic         next_credit;
+  logic         next_valid;
+  logic [255:0] next_data;
+  logic [5:0]   next_tag;
+  logic         next_beat;
+
+  pfe_random   random;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    random         = new(seed, 3);
+    e_req_credit   = 0;
+    e_ret_valid    = 0;
+    e_ret_data     = '0;
+    e_ret_tag      = '0;
+    e_ret_beat     = 0;
+    next_credit    = 0;
+    next_valid     = 0;
+    next_data      = '0;
+    next_tag       = '0;
+    next_beat      = 0;
+    old_due_latest = -1;
+    foreach (released[tag]) begin
+      released[tag]    = -1;
+      reads[tag].valid = 0;
+    end
+  end
+
+  function automatic void fail(string text);
+    bench_fail($sformatf("flit: %s", text));
+  endfunction
+
+  function automatic int tag_limit();
+    return (ift_entries != 0) ? ift_entries + 2 : IFT_MAX + 2;
+  endfunction
+
+  function automatic bit idle();
+    return outstanding == 0 && old_due.size() == 0;
+  endfunction
+
+  // ==========================================================================
+  // Reset of the block
+  // ==========================================================================
+
+  // While e_active is low the flit layer sends nothing, keeps every read of
+  // the old block for its round trip and then discards it, and clears both
+  // credit pools.
+  function automatic void enter_reset();
+    foreach (reads[tag]) begin
+      if (reads[tag].valid) begin
+        old_due.push_back(reads[tag].due[0] > reads[tag].due[1] ? reads[tag].due[0] : reads[tag].due[1]);
+        if (old_due[$] > old_due_latest)
+          old_due_latest = old_due[$];
+      end
+      reads[tag].valid = 0;
+      released[tag]    = -1;
+    end
+    deadline.delete();
+    granted_unused = 0;
+    ret_credits    = 0;
+    outstanding    = 0;
+    strays_sent    = 0;
+    stray_far      = 0;
+    stray_near     = 0;
+    repeat_half    = 0;
+    next_valid     = 0;
+    next_credit    = 0;
+  endfunction
+
+  // ==========================================================================
+  // Observed transfers
+  // ==========================================================================
+
+  function automatic void owe_credit(longint arrival);
+    longint due;
+    due = arrival + 2;
+    if (due <= last_deadline)
+      due = last_deadline + 1;
+    deadline.push_back(due);
+    last_deadline = due;
+  endfunction
+
+  function automatic void take_read();
+    int     tag;
+    longint trip;
+    longint gap;
+    tag = int'(e_req_tag);
+    if (granted_unused < 1)
+      fail($sformatf("east read of line 0x%011h without a request credit", e_req_addr));
+    if (tag >= tag_limit())
+      fail($sformatf("east read with tag %0d, outside 0 to %0d", tag, tag_limit() - 1));
+    if (reads[tag].valid || cycle <= released[tag])
+      fail($sformatf("tag %0d reused before both beats of its read landed", tag));
+    // A FLUSH makes the reads in flight when it takes effect unmergeable. It
+    // takes effect after it is accepted and before it is answered.
+    foreach (reads[other])
+      if (reads[other].valid && reads[other].line == longint'(e_req_addr)
+          && !(flush_cycle < cycle && reads[other].request_cycle < flush_answer))
+        fail($sformatf("second east read of line 0x%011h while tag %0d is in flight", e_req_addr, other));
+    granted_unused--;
+    trip = longint'(random.range(trip_min, trip_max));
+    gap  = longint'(random.range(1, half_gap_max));
+    reads[tag].valid         = 1;
+    reads[tag].line          = longint'(e_req_addr);
+    reads[tag].version       = version_of(longint'(e_req_addr));
+    reads[tag].request_cycle = cycle;
+    reads[tag].sent[0]       = 0;
+    reads[tag].sent[1]       = 0;
+    if (shuffle && random.chance(50)) begin
+      reads[tag].due[1] = cycle + trip;
+      reads[tag].due[0] = cycle + trip + gap;
+    end else begin
+      reads[tag].due[0] = cycle + trip;
+      reads[tag].due[1] = cycle + trip + gap;
+    end
+    req_cycle[longint'(e_req_addr)] = cycle;
+    reads_seen++;
+    outstanding++;
+  endfunction
+
+  // ==========================================================================
+  // Next cycle
+  // ==========================================================================
+
+  function automatic bit pick_injection(longint when);
+    int tag;
+    if (stray_far > 0 && tag_limit() < 64) begin
+      tag = random.range(tag_limit(), 63);
+      stray_far--;
+      schedule_poison(tag, random.below(2));
+      return 1;
+    end
+    // Free tags inside the table are walked in turn, so that a run that
+    // asks for as many strays as the table has entries tries every one
+    if (stray_near > 0) begin
+      for (int attempt = 0; attempt < tag_limit(); attempt++) begin
+        tag      = near_tag;
+        near_tag = (near_tag + 1) % tag_limit();
+        if (!reads[tag].valid && released[tag] < when - 4) begin
+          stray_near--;
+          schedule_poison(tag, random.below(2));
+          return 1;
+        end
+      end
+    end
+    if (repeat_half > 0) begin
+      foreach (reads[index])
+        if (reads[index].valid && reads[index].sent[0] != reads[index].sent[1]) begin
+          repeat_half--;
+          schedule_poison(index, reads[index].sent[0] ? 0 : 1);
+          return 1;
+        end
+    end
+    return 0;
+  endfunction
+
+  function automatic void schedule_poison(int tag, int half);
+    next_valid = 1;
+    next_tag   = 6'(tag);
+    next_beat  = 1'(half);
+    next_data  = poison_beat(reads[tag].valid ? reads[tag].line : longint'(random.next()), half);
+    strays_sent++;
+  endfunction
+
+  function automatic void schedule_beat(longint when);
+    int     choice;
+    int     choice_half;
+    int     ready_count;
+    longint oldest;
+    choice  = -1;
+    oldest  = when + 1;
+    ready_count = 0;
+    foreach (reads[tag])
+      for (int half = 0; half < 2; half++)
+        if (reads[tag].valid && !reads[tag].sent[half] && reads[tag].due[half] <= when) begin
+          ready_count++;
+          if (shuffle ? random.below(ready_count) == 0 : reads[tag].due[half] < oldest) begin
+            choice      = tag;
+            choice_half = half;
+            oldest      = reads[tag].due[half];
+          end
+        end
+    if (choice < 0)
+      return;
+    reads[choice].sent[choice_half] = 1;
+    next_valid = 1;
+    next_tag   = 6'(choice);
+    next_beat  = 1'(choice_half);
+    next_data  = line_beat(reads[choice].line, choice_half, reads[choice].version);
+    if (reads[choice].sent[0] && reads[choice].sent[1]) begin
+      reads[choice].valid = 0;
+      released[choice]    = when;
+      complete_cycle[reads[choice].line] = when;
+      outstanding--;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Per cycle
+  // ==========================================================================
+
+  function automatic void reset_cycle();
+    if (active_before)
+      enter_reset();
+    if (e_ret_credit)
+      fail("return credit while e_active is low");
+    next_credit = credit_in_reset && old_due.size() == 0 && random.chance(50);
+  endfunction
+
+  function automatic void active_cycle();
+    if (!active_before) begin
+      last_deadline = cycle - 1;
+      for (int credit = 0; credit < RET_CREDITS; credit++)
+        owe_credit(cycle - 1);
+    end
+
+    // Return credits owed to the flit layer
+    if (e_ret_credit) begin
+      if (deadline.size() == 0)
+        fail("return credit that no beat earned");
+      else
+        void'(deadline.pop_front());
+      ret_credits++;
+    end
+    if (deadline.size() > 0 && deadline[0] < cycle)
+      fail($sformatf("return credit due by cycle %0d not granted", deadline[0]));
+    if (e_ret_valid) begin
+      beats_sent++;
+      owe_credit(cycle);
+    end
+
+    // Request credits
+    if (e_req_valid)
+      take_read();
+    if (e_req_credit)
+      granted_unused++;
+
+    // Grants and beats for the next cycle
+    next_credit = old_due.size() == 0 && granted_unused < credit_limit && random.chance(credit_percent);
+    if (next_credit && cycle < old_due_latest)
+      fail("flit model granted a request credit before the old reads were discarded");
+    if (!hold_returns && ret_credits > 0 && random.chance(beat_percent)) begin
+      if (!pick_injection(cycle + 1))
+        schedule_beat(cycle + 1);
+      if (next_valid)
+        ret_credits--;
+    end
+  endfunction
+
+  // Nothing is judged before the first reset has reached the block
+  always @(posedge strobe) begin
+    next_valid  = 0;
+    next_credit = 0;
+    for (int index = old_due.size() - 1; index >= 0; index--)
+      if (old_due[index] <= cycle)
+        old_due.delete(index);
+    if (armed && !e_active)
+      reset_cycle();
+    else if (armed)
+      active_cycle();
+    credits_held  = granted_unused;
+    active_before = armed && e_active;
+  end
+
+  always @(negedge clk) begin
+    e_req_credit <= next_credit;
+    e_ret_valid  <= next_valid;
+    e_ret_data   <= next_valid ? next_data : '0;
+    e_ret_tag    <= next_valid ? next_tag : '0;
+    e_ret_beat   <= next_valid ? next_beat : 1'b0;
+  end
+
+endmodule
