@@ -152,7 +152,7 @@ four beats of a line are always sent on four consecutive transfers, and the
 lines of a request are sent in ascending address order. ``w_rsp_last`` is
 high on beat 3 of the last line of the request and on every single-beat
 answer. ``w_rsp_id`` and ``w_rsp_status`` are the same on every beat of an
-answer.
+answer, and ``w_rsp_beat`` is 0 on a single-beat answer.
 
 2.3 Order
 ---------
@@ -236,7 +236,7 @@ Offset  Name           Type  Reset         Fields
 ======  =============  ====  ============  ==================================
 0x00    CTRL           RW    0x0000_0041   [0] prefetch enable, [7:4]
                                            prefetch depth (64 B reads ahead,
-                                           0 to 15)
+                                           0 to 15, above 8 acts as 8)
 0x04    FLUSH          WO    0             writing any value invalidates
                                            the prefetch buffer
 0x08    STATUS         RO    0             [6:0] request credits held,
@@ -259,8 +259,8 @@ so a host or testbench can find the in-flight count that sets the full-rate
 round trip. Event counters are 32 bits and wrap. A read of FLUSH returns
 zero.
 
-A configuration write takes effect in the cycle after its packet is
-decoded, and its answer is sent after that. Reads accepted after the write
+A configuration write takes effect within two cycles of its packet being
+decoded, and always before its answer is sent. Reads accepted after the write
 see the new value. Reads accepted before it may see either value, except
 for FLUSH as given in section 5.3.
 
@@ -346,9 +346,14 @@ rst_n     4 clk cycles     clears the clk domain, aborts a memory test
 trst_n    20 ns            puts the TAP in Test-Logic-Reset
 ========  ===============  ===============================================
 
-``rst_n`` may be asserted at any time, and its release is synchronized to
-``clk``. While the clk domain is in reset, ``w_req_ready``,
+``rst_n`` may be asserted at any time. Both its assertion and its release
+are synchronized to ``clk``, so the clk domain enters reset within 3 cycles
+of ``rst_n`` falling and leaves it 3 cycles after ``rst_n`` rises. A
+transfer accepted before the clk domain enters reset is lost. While the clk
+domain is in reset, ``w_req_ready``,
 ``w_rsp_valid``, ``e_req_valid``, ``e_ret_credit`` and ``e_active`` are low.
 A reset of the clk domain alone leaves the TAP as it is, and a memory test
 that it aborts reads as aborted in the TAP status. ``trst_n`` alone leaves
 the clk domain as it is, and a memory test that it interrupts is aborted.
+Both resets together leave no test running, and the aborted bit of the
+memory test status may then read either way.

@@ -562,6 +562,14 @@ module gauja_pfe_tb;
                            when, status, done, aborted));
   endfunction
 
+  // Both resets together return the test logic to its power-up state, so the
+  // aborted bit may read either way (Test Logic section 1.3)
+  function automatic void expect_status_reset(logic [15:0] status, string when);
+    if (status[STATUS_DONE] != 1'b0 || status[13:3] != 0)
+      bench_fail($sformatf("%s: MBIST_STATUS 0x%04h, expected done 0 and no fail flag",
+                           when, status));
+  endfunction
+
   task automatic wait_closure(int prior, longint limit);
     longint start;
     start = cycle;
@@ -1213,7 +1221,7 @@ module gauja_pfe_tb;
     join
     tap.clock(0);
     wait_test_end(30000, status);
-    expect_status(status, 0, 1, "both resets during a memory test");
+    expect_status_reset(status, "both resets during a memory test");
     prior = closures;
     model.raise_all_floors();
     traffic(1500, 4);
@@ -1448,7 +1456,10 @@ module gauja_pfe_tb;
         expect_aborted = 0;
       end
     endcase
-    expect_status(status, expect_done, expect_aborted, name);
+    if (input_kind == X_BOTH && from != H_IDLE && from != H_DONE)
+      expect_status_reset(status, name);
+    else
+      expect_status(status, expect_done, expect_aborted, name);
     if (closures - closures_before != expect_closures || closed)
       bench_fail($sformatf("%s: the ports closed %0d times after the input, expected %0d",
                            name, closures - closures_before, expect_closures));
