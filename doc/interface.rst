@@ -254,7 +254,7 @@ Offset  Name           Type  Reset         Fields
 ======  =============  ====  ============  ==================================
 
 The CTRL reset value gives prefetch enabled with a depth of 4. PARAMS
-reads 0x4750_0820 with the default sizes (IFT_ENTRIES 32, RET_CREDITS 8),
+reads 0x4750_0830 with the default sizes (IFT_ENTRIES 48, RET_CREDITS 8),
 so a host or testbench can find the in-flight count that sets the full-rate
 round trip. Event counters are 32 bits and wrap. A read of FLUSH returns
 zero.

@@ -44,9 +44,15 @@ pfe_rsp_out            response register, staging read side, answer queue
 pfe_config             configuration registers and event counters
 =====================  ==================================================
 
-The top module has two parameters. IFT_ENTRIES is 32 by default and may be
+The top module has two parameters. IFT_ENTRIES is 48 by default and may be
 set from 24 to 48. RET_CREDITS is 8. Both are readable in the PARAMS
 register.
+
+IFT_ENTRIES was set from the cell count of trial synthesis at the SS corner
+(run ``synth-ift``). The planned size was 32, which gave 45,819 cells. Each
+entry adds about 190 cells, so the nearest count to the planned 50,000 that
+the allowed range gives is 48,897 cells at 48 entries. The planned size of
+the block is therefore about 49,000 cells before scan insertion.
 
 Every clk-domain flop is reset synchronously by ``rst`` from the reset
 synchronizer. Register banks that load rarely are clocked through

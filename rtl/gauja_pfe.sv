@@ -3,7 +3,7 @@
 // ============================================================================
 
 module gauja_pfe #(
-    parameter int IFT_ENTRIES = 32,
+    parameter int IFT_ENTRIES = 48,
     parameter int RET_CREDITS = 8
 ) (
     input  logic         clk,
