@@ -22,3 +22,16 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Scan flops, chains and lockup latches are added on the placed database.
+# Functional comparisons hold the test inputs at 0; the shift and capture
+# modes are covered by the project's scan shift simulation.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
