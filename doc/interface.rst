@@ -349,7 +349,9 @@ trst_n    20 ns            puts the TAP in Test-Logic-Reset
 ``rst_n`` may be asserted at any time. Both its assertion and its release
 are synchronized to ``clk``, so the clk domain enters reset within 3 cycles
 of ``rst_n`` falling and leaves it 3 cycles after ``rst_n`` rises. A
-transfer accepted before the clk domain enters reset is lost. While the clk
+transfer accepted before the clk domain enters reset is lost. Read requests
+open at the reset are never answered, and a response cut off by the reset
+is not completed afterwards. While the clk
 domain is in reset, ``w_req_ready``,
 ``w_rsp_valid``, ``e_req_valid``, ``e_ret_credit`` and ``e_active`` are low.
 A reset of the clk domain alone leaves the TAP as it is, and a memory test

@@ -330,6 +330,14 @@ flush                    untagged, every tag invalid. An unused VALID line
 memory test clear        FREE, count 0, untagged
 =======================  ==================================================
 
+Three cases where events meet in one cycle were settled by the lookup model
+(Gauja-PFE Protocol Models, section 6). A demand hit or merge in the cycle
+in which the line's last copy ends keeps the line, with count 1. A line
+that is flushed or loses its tag at the edge where its second beat is
+written becomes VALID, untagged and unused, and is reclaimed only by the
+second rule of the line choice. A PENDING line whose tag way is replaced
+behaves the same way when it completes.
+
 A line with pending copies is never chosen, so a line that an older read
 still needs is not overwritten. A demand read that finds no line waits,
 and this cannot deadlock. Lookups take reads in order, so only the slot in
