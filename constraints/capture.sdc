@@ -1,0 +1,9 @@
+# ============================================================================
+# capture.sdc                Scan capture mode constraints
+# ============================================================================
+
+set clk_period      1111
+set test_mode_value 1
+set scan_en_value   0
+
+source constraints/common.sdc

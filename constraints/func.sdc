@@ -1,0 +1,9 @@
+# ============================================================================
+# func.sdc                   Functional mode constraints
+# ============================================================================
+
+set clk_period      1111
+set test_mode_value 0
+set scan_en_value   0
+
+source constraints/common.sdc

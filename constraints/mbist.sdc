@@ -1,0 +1,11 @@
+# ============================================================================
+# mbist.sdc                  Memory test mode constraints
+# ============================================================================
+
+# The memory test runs on the functional clock with the same clocking and
+# ports as functional use, so only the mode name differs.
+set clk_period      1111
+set test_mode_value 0
+set scan_en_value   0
+
+source constraints/common.sdc

@@ -1,0 +1,14 @@
+# ============================================================================
+# layer_rc.tcl               Layer parasitics for estimates and reports
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the power-grid
+# analysis. These values are the extraction rules' sheet resistance.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Clock nets are routed on M5 and above, while the platform estimates them at
+# about 51 ohm/um. M5 has about 19.
+set_wire_rc -clock -layer M5
