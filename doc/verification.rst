@@ -89,6 +89,8 @@ response beat is checked as follows:
   than the floor of that line when the read was accepted (section 2.3), and
   no newer than the present version.
 - ``w_rsp_last`` must be high exactly on beat 3 of the last line.
+- No read request may be accepted while 64 are open, counted from the
+  transfer of the request to the transfer of its last beat.
 - A configuration or error answer must be the oldest such answer, with its
   packet's ID and status, and ``w_rsp_last`` high. The bench takes
   ``w_rsp_beat`` 0 for every single-beat answer.
@@ -210,10 +212,13 @@ each.
 
 The round trip, the order of beats, the gap between a read's halves, the
 credit limit and the rates of grants and beats are set by each test, and
-drawn at random in the random and reset runs. On request the model sends
+drawn at random in the random and reset runs. A test can also hold the
+returns of chosen lines until it releases them, and can limit the flit
+layer to an exact number of further request credits. On request the model sends
 beats that the block must drop: tags above IFT_ENTRIES + 1, free tags inside
 the table while nothing is being looked up, and a second copy of a half that
-has landed while the other half has not.
+has landed while the other half has not. Free tags are walked in turn, with
+the other half on each pass, so two passes send both halves of every tag.
 
 4 Host model
 ============
@@ -258,25 +263,31 @@ numbered in the Gauja-PFE Design Review.
        to the top of the address space, configuration and malformed packets,
        remote writes and FLUSH. Every third epoch crowds a few sets with
        slow returns and a slow host. Then P, Q, S on one set (R1), 128 B and
-       512 B requests back to back (R2), and requests up to the open limit
-       with the host holding ``w_rsp_ready`` low, on distinct lines and on
-       one common 512 B block.
+       512 B requests back to back (R2), requests with the host holding
+       ``w_rsp_ready`` low, on distinct lines and on one common 512 B block,
+       and the slot walk of section 7.1 up to 64 open requests.
    * - test=config
      - every register at reset, CTRL writes with every bit, malformed
-       packets of every kind, writes to read-only registers, configuration
+       packets of every kind and 1,100 more in a burst, writes to read-only registers, configuration
        packets among reads, a line changed remotely between two reads,
-       prefetched lines changed remotely before a FLUSH (S1), and the
-       prefetch depth (section 2.5)
+       prefetched lines changed remotely before a FLUSH (S1), the
+       prefetch depth (section 2.5), sixteen streams with random strides
+       (section 7.3), the reuse of an unused prefetched line
+       at each even line position (section 7.2), and a demand read of the
+       set whose way 1 a speculative read has just taken
    * - test=returns
      - every tag of the table before its first use, stray tags above the
-       table and repeated halves among traffic, and every free tag inside
-       the table in turn, each dropped, counted and credited (R5)
+       table and repeated halves among traffic, every free tag inside
+       the table in turn, and both halves of every tag after a reset that
+       cut reads in flight with none or one of their halves landed, each
+       dropped, counted and credited (R5)
    * - test=reset
      - rst_n alone at 4 cycles and longer from ten random traffic states, a
        request waiting in reset and taken in the first cycle after it,
        request credit pulses during reset, the return credit pulses after
        each reset (R3, R5, S2). rst_n in each of the 24 cycles after the
-       Update-DR of a start, and a start written while rst_n is held (R7).
+       Update-DR of a start, a start written while rst_n is held (R7), and
+       MBIST_STATUS read while rst_n is held.
    * - test=tap_reset
      - traffic with ``trst_n`` held and ``tck`` stopped (R6), ``trst_n``
        pulses followed by the first ``tck`` edges (S6), ``trst_n`` at 20 ns
@@ -292,8 +303,9 @@ numbered in the Gauja-PFE Design Review.
      - a fault in one macro, whose fail flag alone must be set
    * - test=tap
      - transition tour of the TAP controller with compact response
-       checking, every instruction code and its register length, and the
-       handshake of section 6.2 (R7)
+       checking, every instruction code and its register length, IDCODE
+       and BYPASS shifted on ``clk`` in test mode, and the handshake of
+       section 6.2 (R7)
 
 The plusargs list for the run table is, in order: ``+test=workload``,
 ``+test=latency``, ``+test=random +seed=1``, ``+test=random +seed=2``,
@@ -356,7 +368,87 @@ rst_n meets a start in the crossing (the reset run), the specification
 does not fix the outcome. The bench then accepts either an aborted request
 with no test after the reset, or exactly one test that completes.
 
-7 Figures
+6.3 Test mode
+-------------
+
+In test mode the TAP registers are clocked from ``clk`` and the controller
+state stays on ``tck`` (Test Logic section 3.1). The tap run loads IDCODE
+and then BYPASS, moves the controller to Shift-DR on ``tck``, raises
+``test_mode`` and parks ``tck`` high. Over 48 ``clk`` cycles ``tdi``
+carries a random pattern and ``tdo`` is compared with the model before
+every rising edge of ``clk``, so the captured value and then the pattern
+must come out at one bit per ``clk`` cycle. ``tck`` is parked high because
+a clock select that passed ``tck`` as well would then hold the registers
+still. The bench lowers ``tck`` before ``test_mode`` falls, so that the
+select makes no edge, and shifts eight more bits on ``tck`` before leaving
+through Update-DR. ``scan_en`` stays 0.
+
+7 Directed cases
+================
+
+7.1 Slot walk
+-------------
+
+The walk fills the 64 open requests of section 2.3 of the interface one at
+a time, and runs a 512 B request at every fill level from 1 to 63 open. It
+starts after a reset, with prefetch disabled, and the flit layer grants
+request credits only as the test asks.
+
+- A 128 B request whose two east reads the flit layer holds stays open
+  throughout. Requests with its ID park behind it, since none of them can
+  be answered before it.
+- At each level a 512 B request with another ID gets credits for its first
+  line only. Its first line must be answered while its third half waits
+  in lookup for a credit. It then gets six credits and must complete.
+- One more 256 B request is then parked. Parked requests come in groups of
+  six on one 256 B block, so each later request of a group hits the lines
+  of the first and no line reaches 7 pending copies. Blocks are placed on
+  their own sets so that no tag of a group is replaced.
+- With 64 open, a further request must not be accepted for 200 cycles. The
+  held reads are then released and every request must drain in order.
+
+7.2 Reuse of an unused prefetched line
+--------------------------------------
+
+A miss with no FREE line takes the lowest VALID line that no demand read
+has used (Specification section 4.3). For each even line position p from
+2 to 62 the config run builds the following state from a flushed buffer.
+
+- A stream is trained with prefetch disabled by four 128 B reads 4 KB
+  apart, which are answered and freed.
+- A held 128 B request takes lines 0 and 1, and requests parked behind it
+  take lines 2 to p - 1.
+- Prefetch is enabled with a depth of 1 until the one speculative read of
+  the stream has returned into line p, then disabled again.
+- More parked requests take lines p + 1 to 62, on sets other than that of
+  the prefetched line and with no repeated stride.
+
+Line 63 is then the only FREE line. A 128 B miss must send both of its east
+reads within 40 cycles of its transfer, its second half on the prefetched
+line, instead of waiting for the held request.
+
+7.3 Stride training
+-------------------
+
+Sixteen streams are trained together with prefetch disabled, each by four
+interleaved 128 B reads in its own 4 MB region, from a random start with a
+random signed stride of 1 to 2,047 units of 128 B. Prefetch is then enabled
+at a depth of 1 on an idle block, so that no speculative read is dropped
+for want of a line, an entry or a credit. Each stream must send the first
+64 B line of the request it predicts, and there must be exactly 16
+speculative reads. The run does this four times.
+
+7.4 Returns after a reset
+-------------------------
+
+The returns run fills every tag of the table with reads whose halves land
+150 to 270 cycles after their request, and asserts ``rst_n`` when some
+reads have one half landed and the rest none. After the reset the flit
+layer sends a stray beat on both halves of every tag before it grants any
+request credit. All of them must be dropped and counted, and STATUS must
+read no entry in flight when the block is quiet.
+
+8 Figures
 =========
 
 The runs print the figures below. The bench fails a run whose figure
@@ -398,7 +490,7 @@ misses its limit.
      - the Update-DR of MBIST_START to the cycle in which ``w_req_ready``
        is high again after the test
 
-8 Checks seen to fail
+9 Checks seen to fail
 =====================
 
 Each check was made to fail once by a bad input planted in a scratch copy
@@ -447,16 +539,28 @@ first access after reset  rise cycle moved by one       reset        request aft
 e_active without rst_n    e_active seen low once        workload     fell without rst_n
 prefetch depth            window one line shorter       config       beyond depth
 wait time-out             one wait cut to 5 cycles      returns      not seen within
+open request limit        limit taken as 63             random       model: read request
+64 open, request waits    one request fewer parked      random       request accepted with
+first line alone          five credits instead of six   random       the rest of the request
+prefetched line reused    limit cut to 1 cycle          config       a miss waited
+tdo in test mode          pattern inverted in model     tap          tdo ... in test mode
+predicted line            five strides instead of four  config       no speculative read
+status in rst_n           status taken with bit 2 set   reset        MBIST_STATUS ... during
 ========================  ============================  ===========  ========================
 
-9 Not checked
-=============
+10 Not checked
+==============
 
 The points below are not checked by the bench.
 
-- The open request limit. Section 2.3 of the interface bounds open requests
-  at 64 but does not say when a request stops counting, so the bench only
-  fills the block and prints the largest count seen by the host.
+- That the block accepts 64 open requests in every state. Section 2.3 of
+  the interface gives 64 as a bound, and held lines stop the block earlier
+  (section 7.1). With the host holding ``w_rsp_ready`` low the random run
+  reaches 17 open requests on distinct lines and 12 or 13 on one 512 B
+  block, and only prints these counts.
+- The order between lines of different IDs, which the interface leaves
+  free. The round-robin choice of Specification section 5.3 works on slot
+  numbers, which the ports do not show.
 - The time from the end of a reset to ``e_active`` and to ``w_req_ready``.
   The bench requires ``e_active`` to fall within 8 cycles of ``rst_n`` and
   prints the delays of ``e_active``.
@@ -465,4 +569,5 @@ The points below are not checked by the bench.
   their count in the balance of section 2.4.
 - Stuck-at-0 faults on the fail flags other than those of u_staging_ram2
   and u_tag_ram1, which only a fault in each macro would show.
-- Scan, which the bench holds off (``test_mode`` and ``scan_en`` at 0).
+- Scan shift and capture. ``scan_en`` stays 0, and ``test_mode`` is 1
+  only for the shifts of section 6.3.

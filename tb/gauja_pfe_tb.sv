@@ -641,22 +641,137 @@ module gauja_pfe_tb;
     wait_drain();
   endtask
 
-  // Open requests up to the limit while the host takes no response, first
-  // on distinct lines, then all on one 512 B block, which needs no more
-  // buffer lines and so fills every split-tracker slot
+  // Requests while the host takes no response, first on distinct lines,
+  // then all on one 512 B block. Held lines stop the block well below 64
+  // open requests: on distinct lines no data line is left free, and on one
+  // block a line reaches 7 pending copies, so later hits wait.
   task automatic full_case();
     for (int one_block = 0; one_block < 2; one_block++) begin
       wait_drain();
       calm_flit();
       ready_hold = 1;
+      model.max_open_reads = model.open_reads;
       for (int index = 0; index < 90; index++)
         send(read_packet(48'h0900_0000_0000 + (one_block ? 48'h0 : 48'(index) * 48'h200), random.range(3, 4),
                          8'(index)));
       tick(1500);
+      if (one_block)
+        $display("open requests with responses held, on one block: at most %0d", model.max_open_reads);
+      else
+        $display("open requests with responses held, on distinct lines: at most %0d", model.max_open_reads);
       ready_hold = 0;
       wait_drain();
-      $display("open requests seen by the host: at most %0d", model.max_open_reads);
     end
+  endtask
+
+  // Request credits for exactly the reads that follow, while the flit
+  // layer grants no others
+  task automatic grant_credits(int count);
+    longint start;
+    flit.credit_budget += count;
+    start = cycle;
+    while (flit.credit_budget > 0) begin
+      tick();
+      deadline(start, 200, "the request credits granted by the test");
+    end
+    tick(2);
+  endtask
+
+  task automatic wait_east_reads(longint count, string what);
+    longint start;
+    start = cycle;
+    while (flit.reads_seen < count) begin
+      tick();
+      deadline(start, 1000, what);
+    end
+  endtask
+
+  // Every split-tracker slot in turn, up to 64 open requests. A read held
+  // at the east port keeps one request open, and requests of its ID park
+  // behind it, one more after each step. In each step a 512 B request
+  // takes the next slot with credits for its first line only, so that line
+  // is sent before the other halves are looked up. Line addresses are
+  // placed so that every parked request after the first of its group hits
+  // the group's lines, and no line reaches 7 pending copies.
+  task automatic slot_walk_case();
+    localparam logic [7:0] PARK_ID = 8'hB0;
+    longint unsigned base;
+    longint unsigned head;
+    longint unsigned group_line;
+    longint unsigned walk_line;
+    logic [7:0]      walk_id;
+    longint          seen;
+    longint          start;
+    longint          accepted;
+    int              group;
+
+    // Clean start: no request credit, every data line free, prefetch off
+    wait_drain();
+    calm_flit();
+    flit.credit_budget = 0;
+    reset_pulse(4, 0);
+    write_register(REG_CTRL, 32'h40);
+    base = longint'(random.range(1, 255)) << 32;
+
+    // Held request in slot 0
+    head = base + 20;
+    flit.held_lines[head]     = 1;
+    flit.held_lines[head + 1] = 1;
+    seen = flit.reads_seen;
+    grant_credits(2);
+    send(read_packet(48'(head << 6), 1, PARK_ID));
+    wait_east_reads(seen + 2, "the east reads of the held request");
+
+    for (int slot = 1; slot < 64; slot++) begin
+
+      // 512 B request whose later halves wait for request credits
+      walk_line = base + (longint'(slot + 16) << 20) + 24;
+      walk_id   = 8'hC0 + 8'(slot % 16);
+      seen = flit.reads_seen;
+      grant_credits(2);
+      send(read_packet(48'(walk_line << 6), 4, walk_id));
+      wait_east_reads(seen + 2, "the first line of a request with credits for it alone");
+      start = cycle;
+      while (model.lines_answered(walk_id) < 1) begin
+        tick();
+        deadline(start, 2000, $sformatf("the first line of the request in slot %0d", slot));
+      end
+      grant_credits(6);
+      start = cycle;
+      while (model.reads_open(walk_id) > 0) begin
+        tick();
+        deadline(start, 2000, $sformatf("the rest of the request in slot %0d", slot));
+      end
+
+      // One more request parked behind the held one, 256 B, six to a group
+      group      = (slot - 1) / 6;
+      group_line = base + (longint'(group + 1) << 20) + longint'(4 * (group % 6));
+      seen       = flit.reads_seen;
+      accepted   = model.accepted_packets;
+      if ((slot - 1) % 6 == 0)
+        grant_credits(4);
+      send(read_packet(48'(group_line << 6), 2, PARK_ID));
+      if ((slot - 1) % 6 == 0)
+        wait_east_reads(seen + 4, "the east reads of a parked group");
+      start = cycle;
+      while (model.accepted_packets == accepted) begin
+        tick();
+        deadline(start, 200, $sformatf("the parked request in slot %0d", slot));
+      end
+      tick(8);
+    end
+    $display("slot walk: %0d read requests open", model.open_reads);
+
+    // With 64 open, a further request must wait until one completes
+    flit.credit_budget = -1;
+    accepted = model.accepted_packets;
+    send(read_packet(48'((base + (longint'(90) << 20) + 24) << 6), 1, 8'hD0));
+    tick(200);
+    if (model.accepted_packets != accepted)
+      bench_fail("request accepted with 64 read requests open");
+    flit.held_lines.delete();
+    wait_drain();
+    write_register(REG_CTRL, CTRL_RESET);
   endtask
 
   // Review case S1 without FLUSH
@@ -691,6 +806,168 @@ module gauja_pfe_tb;
     write_register(REG_FLUSH, 32'h1);
     send(read_packet(address + 48'h200, 4, 8'd4));
     wait_drain();
+  endtask
+
+  // 128 B request that misses, parked behind a held one of its ID
+  task automatic park_request(longint unsigned unit, logic [7:0] id);
+    longint seen;
+    seen = flit.reads_seen;
+    send(read_packet(48'(unit << 7), 1, id));
+    wait_east_reads(seen + 2, "the east reads of a parked request");
+  endtask
+
+  // A miss with no FREE line reuses the lowest VALID line that no demand
+  // has used (Specification section 4.3). Every line but two is held, by a
+  // request whose reads wait at the east port and by requests parked
+  // behind it. One line is FREE and one, at each even position in turn,
+  // holds an unused prefetched line. A 128 B miss needs both and must not
+  // wait for the held lines. The parked requests keep off the set of the
+  // prefetched line, so its tag stays, and never repeat a stride.
+  task automatic spare_line_case();
+    localparam logic [7:0] PARK_ID  = 8'hB1;
+    localparam logic [7:0] TRAIN_ID = 8'hB2;
+    localparam logic [7:0] PROBE_ID = 8'hB3;
+    longint unsigned region;
+    longint unsigned head;
+    longint          seen;
+    longint          start;
+    longint          accepted;
+
+    // Sixteen new regions replace every stream, so that only the one
+    // trained below has a speculative read to send
+    wait_drain();
+    calm_flit();
+    write_register(REG_CTRL, 32'h10);
+    for (int index = 0; index < 16; index++)
+      send(read_packet(48'h3300_0000_0000 + 48'(index) * 48'h0040_0000, 1, TRAIN_ID));
+
+    for (int spare = 2; spare < 64; spare += 2) begin
+      wait_drain();
+      write_register(REG_FLUSH, 32'h0);
+      region = (64'h4400 + longint'(spare)) << 18;
+
+      // Stream trained with prefetch off: four 128 B reads 4 KB apart
+      for (int step = 0; step < 4; step++)
+        send(read_packet(48'((region + 64'(32 * step)) << 7), 1, TRAIN_ID));
+      wait_drain();
+
+      // Held request in lines 0 and 1, parked requests up to the spare line
+      head = region + (64'h1 << 16) + 1;
+      flit.held_lines[2 * head]     = 1;
+      flit.held_lines[2 * head + 1] = 1;
+      park_request(head, PARK_ID);
+      for (int park = 1; park < spare / 2; park++)
+        park_request(region + (64'h2 << 16) + 64'(16 * park * park + park % 15 + 1), PARK_ID);
+
+      // One speculative read, which lands in line spare
+      seen = flit.reads_seen;
+      write_register(REG_CTRL, 32'h11);
+      wait_east_reads(seen + 1, "the speculative read");
+      start = cycle;
+      while (flit.outstanding > 2) begin
+        tick();
+        deadline(start, 1000, "the return of the speculative read");
+      end
+      write_register(REG_CTRL, 32'h10);
+      if (flit.reads_seen != seen + 1)
+        bench_fail($sformatf("%0d speculative reads at depth 1", flit.reads_seen - seen));
+
+      // Parked requests above it, up to line 62
+      for (int park = spare / 2; park <= 30; park++)
+        park_request(region + (64'h2 << 16) + 64'(16 * park * park + park % 15 + 1), PARK_ID);
+
+      // Probe: its first half takes line 63 and its second the spare line
+      seen     = flit.reads_seen;
+      accepted = model.accepted_packets;
+      send(read_packet(48'((region + (64'h3 << 16) + 5) << 7), 1, PROBE_ID));
+      while (model.accepted_packets == accepted)
+        tick();
+      start = cycle;
+      while (flit.reads_seen < seen + 2) begin
+        tick();
+        if (cycle - start > 40)
+          bench_fail($sformatf("a miss waited with an unused prefetched line in line %0d", spare));
+      end
+      flit.held_lines.delete();
+    end
+    wait_drain();
+    write_register(REG_CTRL, CTRL_RESET);
+  endtask
+
+  // A speculative read that takes way 1 of a set, followed at once by a
+  // demand read of the same set, which must see the new tag through the
+  // bypass of Specification section 3.3. Way 0 holds a read waiting at the
+  // east port. The CTRL write that enables prefetch acts at the end of its
+  // decode cycle, so the demand request that follows it back to back
+  // enters the demand queue one cycle after the speculative read is taken.
+  task automatic bypass_case();
+    longint unsigned region;
+    longint unsigned head;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      wait_drain();
+      calm_flit();
+      write_register(REG_CTRL, 32'h10);
+      write_register(REG_FLUSH, 32'h0);
+      region = (64'h5500 + longint'(attempt)) << 18;
+      for (int step = 0; step < 4; step++)
+        send(read_packet(48'((region + 64'(32 * step)) << 7), 1, 8'hB4));
+      wait_drain();
+      head = region + (64'h1 << 16);
+      flit.held_lines[2 * head]     = 1;
+      flit.held_lines[2 * head + 1] = 1;
+      park_request(head, 8'hB5);
+      write_register(REG_CTRL, 32'h11, 0);
+      send(read_packet(48'((region + (64'h2 << 16) + 64'(16 * attempt)) << 7), 1 + 3 * attempt, 8'hB6));
+      tick(100);
+      flit.held_lines.delete();
+    end
+    wait_drain();
+    write_register(REG_CTRL, CTRL_RESET);
+  endtask
+
+  // Sixteen streams trained at once, each in its own 4 MB region from a
+  // random start with a random signed stride, so that every stream learns
+  // strides that change the low address bits. Training runs with prefetch
+  // disabled, because a speculative read that finds no resources is
+  // dropped. Prefetch is then enabled at depth 1 on an idle block, and
+  // each trained stream must send exactly the first 64 B line of the
+  // request it predicts (Specification section 6).
+  task automatic stride_case();
+    longint unsigned first [16];
+    longint signed   stride [16];
+    longint unsigned region;
+    bit              found;
+    wait_drain();
+    calm_flit();
+    for (int round = 0; round < 4; round++) begin
+      write_register(REG_CTRL, 32'h10);
+      foreach (first[stream]) begin
+        region         = (64'h6600 + longint'(16 * round + stream)) << 15;
+        first[stream]  = region + 64'h2000 + 64'(random.below(64'h4000));
+        stride[stream] = longint'(random.range(1, 2047));
+        if (random.chance(50))
+          stride[stream] = -stride[stream];
+      end
+      for (int step = 0; step < 4; step++)
+        foreach (first[stream])
+          send(read_packet(48'((first[stream] + 64'(stride[stream] * step)) << 7), 1, 8'h50 + 8'(stream)));
+      wait_drain();
+      model.spec_lines.delete();
+      write_register(REG_CTRL, 32'h11);
+      settle();
+      foreach (first[stream]) begin
+        found = 0;
+        foreach (model.spec_lines[entry])
+          if (model.spec_lines[entry] == 2 * (first[stream] + 64'(stride[stream] * 4)))
+            found = 1;
+        if (!found)
+          bench_fail($sformatf("no speculative read of line 0x%011h, predicted from 128 B unit 0x%010h with stride %0d",
+                               2 * (first[stream] + 64'(stride[stream] * 4)), first[stream], stride[stream]));
+      end
+      if (model.spec_lines.size() != 16)
+        bench_fail($sformatf("%0d speculative reads from 16 streams at depth 1", model.spec_lines.size()));
+    end
+    write_register(REG_CTRL, CTRL_RESET);
   endtask
 
   // Prefetch depth on four sequential streams of 512 B reads, 1 GB apart,
@@ -924,6 +1201,7 @@ module gauja_pfe_tb;
     held_line_case();
     back_to_back_case();
     full_case();
+    slot_walk_case();
     quiet_check();
   endtask
 
@@ -964,6 +1242,15 @@ module gauja_pfe_tb;
     wait_drain();
     quiet_check();
 
+    // Enough malformed packets to carry MALFORMED into bit 10
+    for (int index = 0; index < 1100; index++) begin
+      send(malformed_packet(8'(index)));
+      if (host_queue.size() > 8)
+        wait_sent();
+    end
+    wait_drain();
+    quiet_check();
+
     // Configuration packets among reads
     mix_config        = 30;
     malformed_percent = 10;
@@ -976,6 +1263,9 @@ module gauja_pfe_tb;
     stale_case();
     flush_case();
     depth_case();
+    stride_case();
+    spare_line_case();
+    bypass_case();
     quiet_check();
   endtask
 
@@ -1028,6 +1318,32 @@ module gauja_pfe_tb;
     write_register(REG_CTRL, CTRL_RESET);
     quiet_check();
     $display("dropped beats sent: %0d", strays_sent);
+
+    // Every tag of the table, both halves, after a reset that cut reads
+    // in flight with none or one of their halves landed
+    flit.trip_min     = 150;
+    flit.trip_max     = 150;
+    flit.half_gap_max = 120;
+    flit.shuffle      = 1;
+    seen = flit.reads_seen;
+    for (int index = 0; index < 14; index++)
+      send(read_packet(48'h0F80_0000_0000 + 48'(index) * 48'h200, 4, 8'(index)));
+    start = cycle;
+    while (flit.reads_seen < seen + ift_entries + 2) begin
+      tick();
+      deadline(start, 1000, "a read on every tag");
+    end
+    tick(random.range(90, 130));
+    reset_pulse(4, 0);
+    calm_flit();
+    flit.stray_near = 2 * (ift_entries + 2);
+    start = cycle;
+    while (flit.stray_near > 0) begin
+      tick();
+      deadline(start, 1000, "the stray beats after reset");
+    end
+    quiet_check();
+    $display("dropped beats after reset: %0d", strays_sent);
   endtask
 
   // A reset of the clk domain that meets a start request either aborts it,
@@ -1058,9 +1374,11 @@ module gauja_pfe_tb;
   endtask
 
   task automatic test_reset();
-    longint start;
-    int     outcome_done;
-    int     outcome_aborted;
+    longint      start;
+    int          outcome_done;
+    int          outcome_aborted;
+    logic [15:0] status_before;
+    logic [15:0] status_during;
     startup();
 
     // rst_n alone from random traffic states
@@ -1114,6 +1432,20 @@ module gauja_pfe_tb;
       start_outcome("start during reset", outcome_done, outcome_aborted);
     end
     $display("reset during the start handshake: %0d completed, %0d aborted", outcome_done, outcome_aborted);
+
+    // rst_n alone leaves the TAP as it is: MBIST_STATUS read while the clk
+    // domain is held in reset, with no test pending, reads as before it
+    wait_drain();
+    tap.read_status(status_before);
+    fork
+      reset_pulse(600, 0);
+      begin
+        tick(20);
+        tap.read_status(status_during);
+      end
+    join
+    if (status_during != status_before || status_before[STATUS_BUSY])
+      bench_fail($sformatf("MBIST_STATUS 0x%04h during rst_n, 0x%04h before it", status_during, status_before));
     quiet_check();
   endtask
 
@@ -1468,6 +1800,38 @@ module gauja_pfe_tb;
     wait_drain();
   endtask
 
+  // Test mode with the controller in Shift-DR and tck parked high: the
+  // data register shifts on clk and tdo follows the falling edge of clk
+  // (Test Logic section 3.1)
+  task automatic test_mode_shift(logic [3:0] code);
+    logic [47:0] pattern;
+    tap.load_ir(code);
+    tap.clock(1);
+    tap.clock(0);
+    tap.clock(0);
+    pattern = random.next()[47:0];
+    @(negedge clk);
+    test_mode = 1;
+    #(period_ns / 8.0);
+    tap.park(1);
+    for (int index = 0; index < 48; index++) begin
+      tap.drive_data(pattern[index]);
+      @(posedge strobe);
+      tap.clock_edge(tdo, pattern[index]);
+      @(negedge clk);
+    end
+    tap.park(0);
+    #(period_ns / 8.0);
+    test_mode = 0;
+
+    // Back on tck, still in Shift-DR
+    repeat (8)
+      tap.clock(0, random.next()[0]);
+    tap.clock(1);
+    tap.clock(1);
+    tap.clock(0);
+  endtask
+
   task automatic test_tap();
     logic [15:0] status;
     logic [63:0] captured;
@@ -1504,6 +1868,10 @@ module gauja_pfe_tb;
     tap.status_known = 16'h0;
     if (tap.start_updates != 0)
       bench_fail("the TAP tests wrote a 1 to MBIST_START");
+
+    // Registers clocked from clk in test mode
+    test_mode_shift(IR_IDCODE);
+    test_mode_shift(IR_BYPASS);
 
     // Handshake states and inputs, the double reset last
     for (int input_kind = 0; input_kind < 5; input_kind++)

@@ -33,8 +33,10 @@ module pfe_flit_model
   // Knobs
   // ==========================================================================
 
+  // credit_budget counts the grants still allowed, -1 for no limit
   int              credit_limit    = MAX_REQ_CREDITS;
   int              credit_percent  = 100;
+  int              credit_budget   = -1;
   int              trip_min        = 40;
   int              trip_max        = 40;
   int              half_gap_max    = 1;
@@ -47,7 +49,11 @@ module pfe_flit_model
   int              stray_near      = 0;
   int              repeat_half     = 0;
   int              near_tag        = 0;
+  int              near_half       = 0;
   longint unsigned seed            = 1;
+
+  // Lines whose returns wait until the test releases them
+  bit              held_lines [longint unsigned];
 
   // ==========================================================================
   // State
@@ -204,6 +210,7 @@ module pfe_flit_model
 
   function automatic bit pick_injection(longint when);
     int tag;
+    int half;
     if (stray_far > 0 && tag_limit() < 64) begin
       tag = random.range(tag_limit(), 63);
       stray_far--;
@@ -211,14 +218,18 @@ module pfe_flit_model
       return 1;
     end
     // Free tags inside the table are walked in turn, so that a run that
-    // asks for as many strays as the table has entries tries every one
+    // asks for as many strays as the table has entries tries every one.
+    // Each walk takes the other half, so two walks try both halves.
     if (stray_near > 0) begin
       for (int attempt = 0; attempt < tag_limit(); attempt++) begin
         tag      = near_tag;
+        half     = near_half;
         near_tag = (near_tag + 1) % tag_limit();
+        if (near_tag == 0)
+          near_half = 1 - near_half;
         if (!reads[tag].valid && released[tag] < when - 4) begin
           stray_near--;
-          schedule_poison(tag, random.below(2));
+          schedule_poison(tag, half);
           return 1;
         end
       end
@@ -252,7 +263,8 @@ module pfe_flit_model
     ready_count = 0;
     foreach (reads[tag])
       for (int half = 0; half < 2; half++)
-        if (reads[tag].valid && !reads[tag].sent[half] && reads[tag].due[half] <= when) begin
+        if (reads[tag].valid && !reads[tag].sent[half] && reads[tag].due[half] <= when
+            && !held_lines.exists(reads[tag].line)) begin
           ready_count++;
           if (shuffle ? random.below(ready_count) == 0 : reads[tag].due[half] < oldest) begin
             choice      = tag;
@@ -316,7 +328,10 @@ module pfe_flit_model
       granted_unused++;
 
     // Grants and beats for the next cycle
-    next_credit = old_due.size() == 0 && granted_unused < credit_limit && random.chance(credit_percent);
+    next_credit = old_due.size() == 0 && granted_unused < credit_limit && credit_budget != 0
+                  && random.chance(credit_percent);
+    if (next_credit && credit_budget > 0)
+      credit_budget--;
     if (next_credit && cycle < old_due_latest)
       fail("flit model granted a request credit before the old reads were discarded");
     if (!hold_returns && ret_credits > 0 && random.chance(beat_percent)) begin

@@ -152,6 +152,17 @@ module pfe_ref_model
     return open_reads == 0 && answers.size() == 0;
   endfunction
 
+  // Lines already sent of the oldest open read of an ID, -1 with none open
+  function automatic int lines_answered(logic [7:0] id);
+    if (reads[id].size() == 0)
+      return -1;
+    return reads[id][0].line;
+  endfunction
+
+  function automatic int reads_open(logic [7:0] id);
+    return reads[id].size();
+  endfunction
+
   function automatic void clear_state();
     for (int id = 0; id < 256; id++)
       reads[id].delete();
@@ -250,6 +261,8 @@ module pfe_ref_model
       open_reads++;
       if (open_reads > max_open_reads)
         max_open_reads = open_reads;
+      if (open_reads > 64)
+        fail($sformatf("read request of ID %0d accepted with 64 read requests open", id));
       demand_halves += 2 * read.lines;
       return;
     end

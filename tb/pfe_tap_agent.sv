@@ -224,6 +224,34 @@ module pfe_tap_agent
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // In test_mode the registers shift on clk while the controller state
+  // stays on tck (Test Logic section 3.1). The test parks tck, drives tdi
+  // and reports each clk edge, and the model takes one shift per edge.
+  task automatic park(logic level);
+    tck = level;
+  endtask
+
+  task automatic drive_data(logic value);
+    tdi = value;
+  endtask
+
+  function automatic void clock_edge(logic observed, logic data_in);
+    logic expected;
+    bit   known;
+    if (model.state != SH_DR && model.state != SH_IR)
+      fail($sformatf("test mode shift in %s", model.state.name()));
+    expected = model_tdo(model, known);
+    if (known && observed !== expected)
+      fail($sformatf("tdo %b in test mode, %s with IR %04b, expected %b", observed, model.state.name(),
+                     model.ir, expected));
+    tdo_bits++;
+    model_edge(model, 1'b0, data_in);
+  endfunction
+
+  // ==========================================================================
   // Scans, from and back to Run-Test/Idle
   // ==========================================================================
 
