@@ -203,3 +203,31 @@ model:
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+include mk/ci.mk
+include mk/own_checks.mk
+
+.PHONY: signoff signoff-run
+
+SIGNOFF_OUT ?= build/signoff/gauja_pfe
+SIGNOFF_JOBS ?= 8
+
+# The whole sign-off run on the final layout, every group, mode and corner
+signoff-run: $(STAMPS)/final.done
+	taskset -c $(FLOW_CPUS) signoff run signoff/gauja_pfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+
+# From a clean checkout: the flow to GDS, the chain definitions from the
+# final database, the sign-off command, then the project's own checks and
+# their self-tests. Every step runs even when an earlier one misses, and the
+# target fails if any did.
+signoff: $(STAMPS)/final.done
+	@failed=0; \
+	$(MAKE) --no-print-directory chains CHAIN_STAGE=6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory signoff-run || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory own-checks-self-test || failed=1; \
+	exit $$failed

@@ -185,7 +185,7 @@ The vias above M6 are given a cut pitch, because the default arrays break the
 cut spacing of V6 and V7 and the wire check on V8. The values are 0.078 um
 for M6 to M7 and M7 to M8, and 0.114 um for M8 to M9. The platform gives M8
 and M9 no resistance, so ``flow/layer_rc.tcl`` sets them to the extraction
-rules' 8.4 and 8.9 mohm per square.
+rules' values.
 
 4.2 Macro grid
 --------------
