@@ -265,7 +265,8 @@ numbered in the Gauja-PFE Design Review.
        slow returns and a slow host. Then P, Q, S on one set (R1), 128 B and
        512 B requests back to back (R2), requests with the host holding
        ``w_rsp_ready`` low, on distinct lines and on one common 512 B block,
-       and the slot walk of section 7.1 up to 64 open requests.
+       the round-robin order of 59 heads (section 7.5), and the slot walk
+       of section 7.1 up to 64 open requests.
    * - test=config
      - every register at reset, CTRL writes with every bit, malformed
        packets of every kind and 1,100 more in a burst, writes to read-only registers, configuration
@@ -438,6 +439,12 @@ for want of a line, an entry or a credit. Each stream must send the first
 64 B line of the request it predicts, and there must be exactly 16
 speculative reads. The run does this four times.
 
+The region bits above the round and stream number are random, and bit 23
+of the 128 B address (byte address bit 30) is 0 in rounds 0 and 2 and 1 in
+rounds 1 and 3. Each round starts 16 new regions, which replace all 16
+streams whatever order the replacement takes, so the exact match of every
+stream is trained with each value of that bit.
+
 7.4 Returns after a reset
 -------------------------
 
@@ -447,6 +454,32 @@ reads have one half landed and the rest none. After the reset the flit
 layer sends a stray beat on both halves of every tag before it grants any
 request credit. All of them must be dropped and counted, and STATUS must
 read no entry in flight when the block is quiet.
+
+7.5 Round-robin order
+---------------------
+
+The interface leaves the order between IDs free, but Specification section
+5.3 has the scheduler choose among eligible slots in round-robin order,
+starting above the slot chosen last. Whatever slot each request is given,
+this means that between two lines of one head, every other head that still
+has a line to send sends exactly one. The random run checks this as
+follows.
+
+- The host holds ``w_rsp_ready`` low, prefetch is disabled, and five 512 B
+  requests of their own IDs read one block. Their 20 lines fill the 16
+  staging lines, so no further line can be chosen.
+- 59 requests of 256 B, each with its own ID, follow in groups of six on
+  one block. Blocks lie on sets of their own, at most two to a set, and no
+  line reaches 7 pending copies. With the fillers they make 64 open
+  requests, so the slots at the top of the range are in use.
+- Once every return has landed the host takes responses, and the IDs of
+  the lines of the 59 heads are recorded in port order. All 118 lines must
+  be sent, and the rule above must hold for every pair of lines of one
+  head.
+
+The next line of a head is known a few cycles after its line is chosen,
+and the round returns to it only after 58 other lines, so no head is
+skipped for want of its pointers.
 
 8 Figures
 =========
@@ -548,6 +581,40 @@ predicted line            five strides instead of four  config       no speculat
 status in rst_n           status taken with bit 2 set   reset        MBIST_STATUS ... during
 ========================  ============================  ===========  ========================
 
+The mutation check of the sign-off run left three mutants alive in its run
+fn1. The checks below were added or extended for them. Each mutant was
+applied by hand to a scratch copy of the RTL outside the repository, and
+the bench was seen to fail on it as given and to pass on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 14 12 14
+
+   * - Mutant
+     - Effect at the ports
+     - Check
+     - Run
+     - Message begins
+   * - ``above_last[45]`` of pfe_rsp_sched stuck at 1
+     - slot 45 is chosen again while heads in other slots wait
+     - round-robin order (section 7.5)
+     - random, both seeds
+     - round robin: ID
+   * - bit 1 of the constant 41 inverted in ``6'(s) > last_index`` of
+       pfe_rsp_sched, so slot 41 counts as above slots 41 and 42
+     - slot 41 is chosen again, or ahead of slot 43, while other heads
+       wait
+     - round-robin order (section 7.5)
+     - random, both seeds
+     - round robin: ID
+   * - train address bit 23 (packet bit 42) stuck at 0 in the exact match
+       of stream 11 in pfe_stride
+     - a stream whose addresses have byte address bit 30 set stays at
+       confidence 1 and sends no speculative read
+     - predicted line (section 7.3)
+     - config
+     - no speculative read
+
 10 Not checked
 ==============
 
@@ -558,9 +625,10 @@ The points below are not checked by the bench.
   (section 7.1). With the host holding ``w_rsp_ready`` low the random run
   reaches 17 open requests on distinct lines and 12 or 13 on one 512 B
   block, and only prints these counts.
-- The order between lines of different IDs, which the interface leaves
-  free. The round-robin choice of Specification section 5.3 works on slot
-  numbers, which the ports do not show.
+- The order between lines of different IDs outside the case of section
+  7.5. The interface leaves it free, and the round-robin choice of
+  Specification section 5.3 works on slot numbers, which the ports do not
+  show. That case checks only the rule that holds for any numbering.
 - The time from the end of a reset to ``e_active`` and to ``w_req_ready``.
   The bench requires ``e_active`` to fall within 8 cycles of ``rst_n`` and
   prints the delays of ``e_active``.

@@ -230,10 +230,14 @@ module gauja_pfe_tb;
   bit          closed          = 0;
   longint      rsp_watch_from  = 0;
   longint      rsp_valid_cycle = 0;
+  bit          line_watch      = 0;
+  logic [7:0]  line_ids [$];
 
   always @(posedge strobe) begin
     if (w_rsp_valid && w_rsp_ready)
       rsp_transfers++;
+    if (line_watch && w_rsp_valid && w_rsp_ready && w_rsp_status == 2'(ST_DATA) && w_rsp_beat == 2'd0)
+      line_ids.push_back(w_rsp_id);
     if (e_req_valid)
       east_reads++;
     if (w_rsp_valid && rsp_valid_cycle < rsp_watch_from)
@@ -664,6 +668,95 @@ module gauja_pfe_tb;
     end
   endtask
 
+  // Round-robin choice among heads (Specification section 5.3). Between
+  // two lines of one head, every other head that still has a line to send
+  // sends exactly one, whatever slots the heads were given. The host holds
+  // its responses while five 512 B fillers fill all 16 staging lines with
+  // lines to spare, so that no line of the 59 heads that follow is chosen
+  // before every one of them has landed. The heads are 256 B reads of
+  // their own IDs, six to a block on sets of their own. With the fillers
+  // they make 64 open requests, so the slots at the top of the range take
+  // part.
+  task automatic round_robin_case();
+    localparam int         FILLERS   = 5;
+    localparam int         HEADS     = 59;
+    localparam logic [7:0] FILLER_ID = 8'h70;
+    localparam logic [7:0] HEAD_ID   = 8'h80;
+    logic [47:0] base;
+    logic [47:0] block;
+    logic [7:0]  heads [$];
+    longint      accepted;
+    longint      start;
+    int          group;
+    int          between [256];
+    bit          later [256];
+
+    wait_drain();
+    calm_flit();
+    write_register(REG_CTRL, 32'h40);
+    base = 48'h0E80_0000_0000 + 48'(random.below(256)) * 48'h10_0000;
+    ready_hold = 1;
+
+    // Fillers on one block, until staging is full
+    accepted = model.accepted_packets;
+    for (int filler = 0; filler < FILLERS; filler++)
+      send(read_packet(base, 4, FILLER_ID + 8'(filler)));
+    start = cycle;
+    while (model.accepted_packets < accepted + FILLERS || !flit.idle()) begin
+      tick();
+      deadline(start, 2000, "the returns of the fillers");
+    end
+    tick(100);
+
+    // Heads, six to a 256 B block, at most two blocks on a set
+    for (int head = 0; head < HEADS; head++) begin
+      group = head / 6;
+      block = base + 48'(group + 1) * 48'h1_0000 + 48'((8 + 4 * group) % 32) * 48'h40;
+      send(read_packet(block, 2, HEAD_ID + 8'(head)));
+    end
+    start = cycle;
+    while (model.accepted_packets < accepted + FILLERS + HEADS || !flit.idle()) begin
+      tick();
+      deadline(start, 4000, "the returns of the heads");
+    end
+    tick(100);
+
+    line_ids.delete();
+    line_watch = 1;
+    ready_hold = 0;
+    wait_drain();
+    line_watch = 0;
+    foreach (line_ids[index])
+      if (line_ids[index] >= HEAD_ID && line_ids[index] < HEAD_ID + 8'(HEADS))
+        heads.push_back(line_ids[index]);
+    if (heads.size() != 2 * HEADS)
+      bench_fail($sformatf("round robin: %0d lines of the heads, expected %0d", heads.size(), 2 * HEADS));
+
+    // Order check
+    for (int first = 0; first < heads.size(); first++) begin
+      int second;
+      second = -1;
+      for (int index = first + 1; index < heads.size() && second < 0; index++)
+        if (heads[index] == heads[first])
+          second = index;
+      if (second < 0)
+        continue;
+      between = '{default: 0};
+      later   = '{default: 0};
+      for (int index = first + 1; index < heads.size(); index++) begin
+        later[heads[index]] = 1;
+        if (index < second)
+          between[heads[index]]++;
+      end
+      foreach (later[id])
+        if (later[id] && id != int'(heads[first]) && between[id] != 1)
+          bench_fail($sformatf("round robin: ID 0x%02h sent %0d lines between two lines of ID 0x%02h, at %0d and %0d of %0d",
+                               id, between[id], heads[first], first, second, heads.size()));
+    end
+    $display("round robin: %0d lines of %0d heads in order", heads.size(), HEADS);
+    write_register(REG_CTRL, CTRL_RESET);
+  endtask
+
   // Request credits for exactly the reads that follow, while the flit
   // layer grants no others
   task automatic grant_credits(int count);
@@ -932,6 +1025,11 @@ module gauja_pfe_tb;
   // dropped. Prefetch is then enabled at depth 1 on an idle block, and
   // each trained stream must send exactly the first 64 B line of the
   // request it predicts (Specification section 6).
+  //
+  // Region bits above the round and stream number are random, and bit 23
+  // of the 128 B unit (byte address bit 30) follows the round. Every round
+  // replaces all sixteen streams, so each stream's exact match is trained
+  // with that bit at 0 and at 1 whatever stream the replacement picks.
   task automatic stride_case();
     longint unsigned first [16];
     longint signed   stride [16];
@@ -942,7 +1040,8 @@ module gauja_pfe_tb;
     for (int round = 0; round < 4; round++) begin
       write_register(REG_CTRL, 32'h10);
       foreach (first[stream]) begin
-        region         = (64'h6600 + longint'(16 * round + stream)) << 15;
+        region         = ((64'(random.next()[25:6]) << 6) | longint'(16 * round + stream)) << 15;
+        region[23]     = round[0];
         first[stream]  = region + 64'h2000 + 64'(random.below(64'h4000));
         stride[stream] = longint'(random.range(1, 2047));
         if (random.chance(50))
@@ -1201,6 +1300,7 @@ module gauja_pfe_tb;
     held_line_case();
     back_to_back_case();
     full_case();
+    round_robin_case();
     slot_walk_case();
     quiet_check();
   endtask
