@@ -75,3 +75,69 @@ reason = "scan chains are stitched after global placement"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches between clock trees on the scan chains"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Capture mode: test_mode bypasses the reset synchroniser and clocks the TAP
+# registers from clk through the test clock multiplexer. tck is stopped and
+# the tester holds rst_n, trst_n and tdi for the capture pulse, so these
+# paths carry no asynchronous event. They are left to the scan simulation.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "u_test_access.u_tap.state"]
+modes  = ["capture"]
+reason = "test_mode routes rst_n straight to the clears and stops tck, so the tester holds both through capture"
+
+[[crossing]]
+scheme = "other"
+from   = ["tdi"]
+to     = ["u_test_access.u_tap.dr_shift", "u_test_access.u_tap.ir_shift"]
+modes  = ["capture"]
+reason = "the TAP shift registers are clocked by clk in test mode, and the tester holds tdi through capture"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_test_access.u_tap.tap_enable"]
+modes  = ["capture"]
+reason = "the TAP controller's flops stay on tck, which is stopped in capture, so they are static"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_test_access.u_tap.tdo_data"]
+to     = ["tdo"]
+modes  = ["capture"]
+reason = "tdo is not observed during capture"
+
+# Functional and MBIST modes
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.reset_meta"]
+modes  = ["func", "mbist"]
+reason = "rst_n is asserted asynchronously and released through the three-stage reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+to     = ["u_test_access.u_tap.state", "u_test_access.u_tap.tap_enable"]
+reason = "IEEE 1149.1 resets the TAP controller asynchronously; trst_n is released with tck idle and tms high"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_test_access.u_tap.request", "u_test_access.u_tap.tap_enable"]
+to       = ["u_test_access.u_request_sync.stage1"]
+gated_by = ["u_test_access.u_tap.tap_enable"]
+reason   = "the MBIST request is gated by the dedicated tap_enable flop and synchronised into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_test_access.u_mbist.abort_ack", "u_test_access.u_mbist.done_ack", "u_test_access.u_mbist.interrupted"]
+reason = "MBIST acknowledges are levels synchronised into tck"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_test_access.u_mbist.fail_flags"]
+to     = ["u_test_access.u_tap.status_fail"]
+reason = "the fail flags are held once done_ack is raised, and the TAP samples them after the synchronised done"
