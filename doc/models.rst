@@ -547,9 +547,12 @@ The testbench case (``test=reset``) is as follows.
    discarded, that B's reads then use tags 0 and 1, and that the response
    carries B's data.
 
-The bench must also show its own check failing once. With the flit-layer
-model's rule switched off by a plusarg, and B's beat 0 returned before A's,
-the scoreboard must report A's data in B's response.
+The credit check of step 5 was seen to fail once, with the flit-layer
+model granting while old reads were out (Gauja-PFE Verification, section 9,
+row "flit layer rule"). The case in which the rule is off and B's beat 0
+overtakes A's, so that the scoreboard reports A's data in B's response, is
+not in the bench. It needs a switch in the flit-layer model that the bench
+does not have, and it stays open in the test plan.
 
 5.2 Repeated half and stray tag
 -------------------------------

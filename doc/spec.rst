@@ -491,3 +491,12 @@ four counters are updated one cycle after their event.
 ============
 
 .. include:: floorplan.rst
+
+12 Levels
+=========
+
+Gauja-PFE is hardened as one flat level, ``gauja_pfe``, with no partitions
+and no hardened sub-blocks besides the 11 register-file macros. The
+sign-off run times the whole block from its own extracted layout in every
+mode and corner. Flat timing across a hierarchy therefore does not apply,
+and the project has no script for it.
