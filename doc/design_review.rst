@@ -112,7 +112,7 @@ The second review worked six more cases through the plan, and each held for it. 
      - MBIST started while staging holds responses that the host has not taken overwrites them, and the host waits forever.
      - high
      - The idle condition also requires the staging buffer, copy path and response output to be empty and no read to be waiting or in lookup.
-     - ``test=mbist_traffic``
+     - ``test=mbist`` (a test requested while the host holds responses in staging)
    * - S6
      - The Test-Logic-Reset gate opens on the tck edge that clears the start register, whose clock passes the clock mux, so a pulse can reach the clk synchronizer.
      - medium

@@ -44,18 +44,23 @@ sdc  = ["constraints/capture.sdc"]
 # ----------------------------------------------------------------------------
 
 # The kit's register-file models have the wrong ports or OR their writes, so
-# each macro is simulated with the project's two-port model.
+# each macro is simulated with the project's two-port model. The kit has one
+# view a macro, and the flow writes a copy of it without internal power, so
+# that the power check counts each macro at its locked figure alone.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib   = { slow = "$work/lib/fakeregfile_128x64.lib", typical = "$work/lib/fakeregfile_128x64.lib", fast = "$work/lib/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib   = { slow = "$work/lib/fakeregfile_64x64.lib", typical = "$work/lib/fakeregfile_64x64.lib", fast = "$work/lib/fakeregfile_64x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
+lib   = { slow = "$work/lib/fakeregfile_32x46.lib", typical = "$work/lib/fakeregfile_32x46.lib", fast = "$work/lib/fakeregfile_32x46.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
