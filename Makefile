@@ -216,9 +216,13 @@ include mk/own_checks.mk
 SIGNOFF_OUT ?= build/signoff/gauja_pfe
 SIGNOFF_JOBS ?= 8
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_FLAGS ?=
+
 # The whole sign-off run on the final layout, every group, mode and corner
 signoff-run: $(STAMPS)/final.done
-	taskset -c $(FLOW_CPUS) signoff run signoff/gauja_pfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
+	taskset -c $(FLOW_CPUS) signoff run signoff/gauja_pfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # From a clean checkout: the flow to GDS, the chain definitions from the
 # final database, the sign-off command, then the project's own checks and

@@ -38,6 +38,10 @@ own-chains       ``check_chains.tcl``         16 chains within one flop of each 
                                               latch at every change of clock tree
 ===============  ===========================  ==================================================
 
+The constraints set no slew limit on clock paths, so the project has no
+clock slew script. Register clock-pin slew is judged by the sign-off
+command's clocks and electrical checks.
+
 1.2 Inputs
 ----------
 
