@@ -1,41 +1,97 @@
 # ============================================================================
-# layout_image.py            Small layout picture from the final GDS
+# layout_image.py            Small layout picture of the block
 # ============================================================================
 
-# Run with: klayout -zz -r scripts/layout_image.py -rd gds=FILE -rd png=FILE
-# The picture shows the macros, the power straps and the signal layers up to
-# M7 over the cell area, with no text.
+# Usage: python3 scripts/layout_image.py LAYOUT.gds|LAYOUT.def OUTPUT.png
+# with the klayout module ($PYTHON_EXE). A DEF is read with the ASAP7
+# technology, cell and register-file LEFs of the platform. The picture shows
+# cells, macros and the metal layers, with no text.
+
+import os
+import sys
+from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
 
-width_px = 1200
+WIDTH_PX = 1400
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-cellview = view.load_layout(gds, True)
-view.max_hier()
+# Colours by layer name. A GDS has numbers only, which map to ASAP7's
+# metal names, and a DEF read through the LEFs has the names themselves.
+COLOURS = {
+    "OUTLINE": 0x909090,
+    "M1": 0xc0c0c0, "M2": 0x4f7fc8, "M3": 0x50a050, "M4": 0xd09030, "M5": 0xa050a0,
+    "M6": 0x30a0a0, "M7": 0xc04040, "M8": 0x6060e0, "M9": 0xe08020,
+}
+GDS_NAMES = {19: "M1", 20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7", 80: "M8",
+             90: "M9"}
 
-# Layer colours: ASAP7 numbers M1 to M9 as 19, 20, 30, 40, 50, 60, 70, 80 and 90
-colours = {19: "#c0c0c0", 20: "#7fa7d8", 30: "#90c890", 40: "#e0b060", 50: "#c080c0",
-           60: "#60c0c0", 70: "#d07070", 80: "#a0a0ff", 90: "#ffa040"}
-view.clear_layers()
-layout = view.cellview(cellview).layout()
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    props = lay.LayerProperties()
-    props.source = f"{info.layer}/{info.datatype}@1"
-    colour = colours.get(info.layer)
-    props.visible = colour is not None and info.datatype == 0
-    if colour:
-        props.fill_color = int(colour[1:], 16)
-        props.frame_color = int(colour[1:], 16)
-        props.dither_pattern = 1
-    view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
-box = layout.top_cell().dbbox()
-height_px = int(width_px * box.height() / box.width())
-view.save_image(png, width_px, height_px)
+def layer_name(info):
+    if info.name:
+        return info.name
+    if info.datatype == 0:
+        return GDS_NAMES.get(info.layer)
+    return None
+
+
+def load_options(layout_file):
+    options = db.LoadLayoutOptions()
+    if layout_file.suffix != ".def":
+        return options
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    lefs = [platform / "asap7_tech_1x_201209.lef"]
+    lefs += sorted(platform.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs += sorted(platform.glob("fakeregfile_*.lef"))
+    config = options.lefdef_config
+    config.lef_files = [str(path) for path in lefs]
+    config.read_lef_with_def = False
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "235/5"
+    config.produce_via_geometry = False
+    options.lefdef_config = config
+    return options
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: layout_image.py LAYOUT.gds|LAYOUT.def OUTPUT.png")
+    layout_file, output = Path(sys.argv[1]), Path(sys.argv[2])
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    index = view.load_layout(str(layout_file), load_options(layout_file), True)
+    view.max_hier()
+
+    # One style per shown layer, everything else hidden
+    layout = view.cellview(index).layout()
+    view.clear_layers()
+    shown = 0
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        name = layer_name(info)
+        colour = COLOURS.get(name)
+        if colour is None:
+            continue
+        props = lay.LayerPropertiesNode()
+        props.source = f"{info.layer}/{info.datatype}@1"
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = 1 if name == "OUTLINE" else 5
+        view.insert_layer(view.end_layers(), props)
+        shown += 1
+    if shown == 0:
+        sys.exit(f"layout_image.py: no known layer in {layout_file}")
+
+    view.zoom_fit()
+    box = layout.top_cell().dbbox()
+    height_px = max(1, round(WIDTH_PX * box.height() / box.width()))
+    view.save_image(str(output), WIDTH_PX, height_px)
+    print(f"layout_image.py: {output} from {layout_file}, {shown} layers")
+
+
+if __name__ == "__main__":
+    main()
