@@ -34,7 +34,10 @@ MACRO_LIBS  := $(foreach macro,$(MACROS),$(WORK_HOME)/lib/$(macro).lib)
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
-ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs its steps one at a time (-j1), because its do-
+# targets of one stage have no prerequisites among themselves and would
+# race under make -j2 ci.
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
        NUM_CORES=$(NUM_CORES) RTL_FILES="$(abspath $(RTL_FILES))" \
        $(if $(IFT_ENTRIES),IFT_ENTRIES=$(IFT_ENTRIES))
