@@ -22,9 +22,10 @@ only register-file views.
 The outline is computed from the synthesized netlist by ``flow/outline.tcl``
 before the floorplan step. The placed area is the synthesized cell area plus
 the growth that later steps bring, and the core is sized so that cells, taps
-and macros fill 53% of it. The terms are listed below with the values of a
-synthesis of the full RTL with IFT_ENTRIES at 32 (48,886 cells besides the
-macros). The figures move with the RTL until it is frozen.
+and macros fill 53% of it. The terms are listed below with the values of
+run ``full-1``, a synthesis of the full RTL with IFT_ENTRIES at 48 (48,886
+cells besides the macros). The figures move with the RTL until it is
+frozen.
 
 =============================  ===========  =======================================
 Term                           Area (um2)   Basis
@@ -42,8 +43,8 @@ The repair allowance covers the clock tree, timing repair, the lockup
 latches (845 on this netlist) and the scan port buffers. The hold allowance
 follows from the register files' hold requirement of about 50 ps at every
 corner, which costs up to five small buffers on each macro input. After
-clock tree synthesis and hold repair this netlist measured 52.1%, against
-the planned 52.9%.
+clock tree synthesis this netlist measured 50%, and after global routing
+and its repair 52%, against the planned 53.1% (run ``full-1``).
 
 1.2 Dimensions
 --------------
