@@ -47,10 +47,14 @@ grt-1      the checks that need no routed wires, on      pass: gatesim, equiv, s
            the global-route database of ``full-1``       crossings, placement. grid failed on supply pins
                                                          that the flow connects only in its final step.
                                                          Timing, power and IR need extracted wires.
+full-1     every group, on the final layout of ``full-1``  see the record of ``full-1``, section 5. Slack,
+                                                         electrical, clocks, drc and ir miss, and the
+                                                         own utilization check misses.
 =========  ============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by
 ``scripts/signoff_excerpt.py``.
 
-No whole run has been made yet, so ``runs/signoff.csv``, which
-``signoff run --record`` writes for the record check, does not exist.
+``runs/signoff.csv`` is written by ``signoff run --record`` from run
+``full-1`` and holds its main figures, against which the record check
+compares the next whole run.

@@ -94,3 +94,53 @@ only in its final step (23,462 pins on no net in this database), so it is
 not a finding of the design. Timing, power and IR need extracted wires and
 could not run. Gate-level bench (24 of 24), equivalence and the RTL
 comparison passed on that netlist.
+
+5 Sign-off on the final layout
+==============================
+
+The whole ``signoff run`` was made on the final database and GDS
+(``make signoff-run SIGNOFF_FLAGS=--record``, 12 threads, folder
+``build/signoff/full-1``), and the project's own checks ran beside it on
+the final netlist and the chain definitions written from the final
+database. Lock, design, bench, coverage, mutants, gatesim, size, equiv,
+structure, crossings, placement, macros, grid, routing, power, parasitics,
+corners, sdc, constrained, exceptions and LVS passed. The misses are given
+below, and each stands in ``signoff/pending``.
+
+=====================  ===========================  =========================================
+Check                  Figure                       Cause
+=====================  ===========================  =========================================
+setup, func and mbist  -15.4 ps at SS, 19 ends      stride detector compared and updated from
+                                                    the ingress head in one cycle
+hold, shift and        -282 ps at SS, 14 ends       synchronizer inputs clocked through the
+capture                                             test clock multiplexer in test mode,
+                                                    which the flow does not repair
+setup, capture         -7.26 ns at SS on tdi,       TAP pins keep their tck budgets while
+                       -7.09 ns on tdo              test mode clocks the TAP registers from
+                                                    clk
+port skew, capture     0.362 ns on tdo_data         the same test-mode clocking
+slew                   0.325 ns against 0.32 on     scan-enable tree one level short there
+                       12 to 14 SE pins
+DRC M4.W.2, M6.W.2     9 markers                    north pin shapes wider than the layers
+                                                    allow
+IR drop, VSS           2.58% against 2.4%           south-west corner 50 um from its VSS
+                                                    bumps
+utilization (own)      51.76% against 53% +- 1      outline sized before routing
+=====================  ===========================  =========================================
+
+The own checks gave the following. Every chain shifted a 64-bit pattern on
+the final netlist (16 of 16), no control output was unknown after reset in
+five four-state runs on each netlist, the memory test passed in 2,070
+cycles and named each of the 11 planted faults, the chains were 603 or 604
+flops with 845 lockup latches, and SLVT was 0.63% of 57,116 cells. Each
+check's self-test failed its broken input, as it must.
+
+6 Outline for RTL freeze
+========================
+
+The routed area is 11,242 um2 with the macros. At 53% the core needs
+21,211 um2. With the core 2h + 4.32 um wide for a height h, as the
+Gauja-PFE Floorplan derives, h is 101.79 um (377 rows), the core
+207.90 x 101.79 um and the die 212.22 x 106.11 um, which gives 53.1%. The
+outline is not fixed yet, because the functional setup miss calls for one
+more RTL change first.

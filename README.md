@@ -22,32 +22,34 @@ their own, so only their pins and the grid over them show.
 The block is **not signed off**. Run `full-1` was built from the RTL,
 constraints and flow of commit 682d03d, which later commits leave
 unchanged, and the bench figures come from the bench of commit 23b5655
-(run `mut_1`). Records of the runs are in `runs/`.
+(runs `mut_1` and `full-1`). Records of the runs are in `runs/`, and each
+miss stands in `signoff/pending` with its figure.
 
 Closed:
 - Trial netlist. All units and the 11 macros at full size, with IFT_ENTRIES
   set to 48 from the cell count. The bench passes on the RTL, with 100% line
-  and branch coverage and 30 of 30 mutants caught (run `mut_1`). The placed
-  design meets the trial target of a setup WNS no worse than -56 ps at SS
-  (-6.9 ps, run `full-1`), and `signoff run --early` passes on the placed
-  database (run `early-2`).
+  and branch coverage and 30 of 30 mutants caught. The placed design meets
+  the trial target of a setup WNS no worse than -56 ps at SS (-6.9 ps, run
+  `full-1`), and `signoff run --early` passes on the placed database (run
+  `early-2`).
 - CI. `.ci/run` passes from a clean clone with an empty HOME in about 20
   minutes.
+- The first full pass as far as a complete run. Run `full-1` reached GDS
+  with no routing violation, and the whole `signoff run` was made on it in
+  every mode at the slow, typical and fast corners. The project's own
+  checks ran on its final netlist and database.
 
 Open:
-- First full pass. Run `full-1` routed globally with no overflow, but
-  detailed routing was still converging when the session ended (2,805
-  violations after the third pass). No GDS exists yet, so the complete
-  `signoff run` in every mode and corner, the IR result, DRC, LVS and the
-  project's own checks on the final netlist have not run. The checks that
-  need no routed wires were run on the global-route database (run `grt-1`):
-  gate-level bench, equivalence, crossings, structure, macros, placement
-  and size pass.
-- RTL freeze is not declared, and the outline is not fixed yet. Run
-  `full-1` stood at 52% utilization after global routing against the
-  planned 53%.
-- The static IR drop on the checkerboard bump map (second review, case 4)
-  has not been measured, because the IR check needs the routed layout.
+- Sign-off misses of run `full-1`, each listed in `signoff/pending`:
+  functional setup at SS (-15.4 ps, 19 endpoints in the stride detector's
+  update), hold of 14 synchronizer inputs in the test-mode clocking
+  (-282 ps), the TAP pins and port skew in capture mode, the slew of 12 to
+  14 scan-enable pins (0.325 ns against 0.32), two DRC rules at the north
+  pins (9 markers), static IR drop on VSS (2.58% against 2.4%) and
+  utilization (51.8% against 53%).
+- RTL freeze is not declared. The functional setup miss calls for one more
+  RTL change in the stride detector, and the outline for freeze is derived
+  in `runs/full-1.rst` (212.22 x 106.11 um) but not yet built.
 - The bench has no case in which the flit layer breaks the credit rule
   after a reset and the scoreboard then sees old data (Gauja-PFE Models,
   section 5.1).
@@ -59,7 +61,7 @@ sign-off command runs, and the others are flow runs with records in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup WNS at SS, func: -6.9 ps placed, +0.1 ps after the tree | `full-1` |
+| Clock | 900 MHz (1.111 ns) | setup WNS at SS, func: -6.9 ps placed, +0.1 ps after the tree, -15.4 ps routed and extracted | `full-1` |
 | Placed timing (trial target) | WNS >= -56 ps | -6.9 ps, TNS -155.7 ps | `full-1`, `place-ift48` |
 | Cells | about 50,000 | 48,897 synthesized, 50,055 placed, 56,323 after the tree | `full-1` |
 | Response beats per kcycle | >= 999 | 1,000 (strided 1,000) | `mut_1` |
@@ -69,16 +71,23 @@ sign-off command runs, and the others are flow runs with records in `runs/`.
 | MBIST through the TAP | <= 19,999 cycles | 1,311 | `mut_1` |
 | Line and branch coverage | >= 90% | 100%, 100% | `mut_1` |
 | Mutants caught | >= 85% | 100% (30 of 30), control 100% | `mut_1` |
-| Crossings | every crossing listed | 15 of 15 | `grt-1` |
-| Gate-level bench | every run | 24 of 24 on the global-route netlist | `grt-1` |
-| Equivalence | proved | 6 of 6 on the global-route netlist | `grt-1` |
-| Utilization | 53% | 52% after global routing | `full-1` |
-| SLVT share | <= 28% | 0.4% after the tree | `full-1` |
+| Crossings | every crossing listed | 15 of 15 | `full-1` |
+| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | `full-1` |
+| Equivalence | proved | 6 of 6 | `full-1` |
+| Utilization | 53% +- 1 | 51.8% routed | `full-1` |
+| SLVT share | <= 28% | 0.63% routed | `full-1` |
 | Scan chains | 16, within one flop | 16 of 603 or 604 flops, 845 lockup latches | `full-1` |
 | Global route | no overflow | no overflow | `full-1` |
-| Setup and hold, all modes and corners | met | not run, no routed layout | |
-| Static IR drop | <= 2.4% | not run, no routed layout | |
-| DRC and LVS | clean | not run, no GDS | |
+| Scan shift through every chain | pass | 16 of 16 chains on the final netlist | `full-1` |
+| Setup, all modes and corners | >= 0 | func and mbist -15.4 ps at SS; capture -7.26 ns (TAP pins); shift met | `full-1` |
+| Hold, all modes and corners | >= 0 | func and mbist met; shift and capture -282 ps at SS (14 synchronizer inputs) | `full-1` |
+| Port skew and clock slew | sign-off's bounds | met but for tdo_data in capture (0.362 ns) | `full-1` |
+| Slew | Liberty's | 12 to 14 scan-enable pins at 0.325 ns against 0.32 | `full-1` |
+| Static IR drop | <= 2.4% | VSS 2.58%, VDD within | `full-1` |
+| Power | reported | passes its check, macros at 2.0 mW each | `full-1` |
+| Routing, LVS | clean | clean | `full-1` |
+| DRC | no rule beyond a stock block's | M4.W.2 and M6.W.2 at the north pins, 9 markers | `full-1` |
+| Own checks on the final netlist | pass | scan, four-state, MBIST (2,070 cycles, 11 of 11 faults named), chains, SLVT pass; utilization 51.8% misses | `full-1` |
 
 ## Tools
 
@@ -93,7 +102,7 @@ checker (`apt-get install rumur`).
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min |
-| `make signoff` | from a clean checkout: the flow to GDS, the chain definitions from the final database, the whole `signoff run`, then the project's own checks and their self-tests | not yet run to its end; the flow alone took over 4 hours in run `full-1`, most of it in detailed routing |
+| `make signoff` | from a clean checkout: the flow to GDS, the chain definitions from the final database, the whole `signoff run`, then the project's own checks and their self-tests | about 5 hours at 8 threads: 4 h 35 min of flow in run `full-1` (3 h 36 min of it in detailed routing) and about 30 min of sign-off |
 | `make model` | the two Murphi models | about 6 min |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final` | one flow stage each, redone when the content of its inputs changes | |
 
