@@ -65,7 +65,7 @@ SYNTH_INPUTS     := $(RTL_FILES) constraints/common.sdc constraints/flow.sdc flo
 FLOORPLAN_INPUTS := flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl \
                     flow/pdn_check.tcl flow/layer_rc.tcl flow/clock_trace.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/clock_trace.tcl
-CTS_INPUTS       := flow/cts_macro_clocks.tcl flow/post_cts.tcl flow/report_timing.tcl
+CTS_INPUTS       := flow/cts_macro_clocks.tcl flow/post_cts.tcl flow/tap_clock.tcl flow/tap_hold.tcl flow/report_timing.tcl
 ROUTE_INPUTS     :=
 FINAL_INPUTS     :=
 

@@ -119,6 +119,19 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
+# In test_mode the TAP's instruction and data registers are clocked from clk
+# through the multiplexer, while tdi and tdo keep their tck budgets, since
+# the tester drives and strobes them on tck. tdi into those registers and
+# tdo from them then cross between the clocks. Each crossing is bounded, like
+# the others, to one clk period on chip, counted after the pin's tck budget,
+# and its hold check is dropped by the clock pair above. tms feeds only the
+# TAP controller's state flops, which stay on tck in every mode.
+if {$test_mode_value eq "1"} {
+    set tap_crossing [expr {$tap_budget + $clk_period}]
+    set_max_delay $tap_crossing -ignore_clock_latency -from [get_ports tdi] -to [get_clocks clk]
+    set_max_delay $tap_crossing -ignore_clock_latency -from [get_clocks clk] -to [get_ports tdo]
+}
+
 # rst_n is asynchronous and feeds only the reset synchronizer, or the whole
 # clk domain through the bypass in test_mode. Its arrival is bounded to one
 # functional clk period and its hold check is dropped.

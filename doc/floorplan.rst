@@ -174,13 +174,16 @@ M2     0.018       0.54        horizontal   rails on the rows
 M5     0.12        5.4         vertical     straps, vias to M2
 M6     0.288       5.4         horizontal   straps
 M7     0.544       10.8        vertical     straps
-M8     1.6         8.0         horizontal   straps
-M9     1.6         8.0         vertical     straps under the bumps
+M8     2.0         7.2         horizontal   straps
+M9     2.0         7.2         vertical     straps under the bumps
 =====  ==========  ==========  ===========  ====================================
 
-Each pitch holds one VDD and one VSS strap. The M8 and M9 straps cover 40%
-of their layer, which keeps their share of the static drop near 1.8% at the
-workload power and leaves the rest of the 2.4% limit to M1 to M7.
+Each pitch holds one VDD and one VSS strap. The first grid had M8 and M9
+straps of 1.6 um at an 8.0 um pitch, 40% of their layer, and its VSS drop
+was 2.58% against the 2.4% limit at the south-west corner, 60 um from the
+nearest VSS bumps (run full-1). The straps were widened to 2.0 um at a
+7.2 um pitch, 56% of the layer, which cuts the resistance of those layers
+by 28%. 2.0 um is the widest strap that the M8 layout rule allows.
 
 The vias above M6 are given a cut pitch, because the default arrays break the
 cut spacing of V6 and V7 and the wire check on V8. The values are 0.078 um

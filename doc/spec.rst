@@ -235,8 +235,9 @@ in-flight entries. The design keeps it short as follows.
 - The line named by a replaced tag way is taken from the tag entry itself,
   not found by comparing every back pointer with the set.
 - The event counters count the lookup events one cycle late.
-- Stride training takes two cycles and the speculative candidate is
-  registered (section 6).
+- Stride training takes three cycles, the request being registered
+  before the match, and the speculative candidate is registered
+  (section 6).
 - The scheduler choice is registered before the tracker acts on it.
 
 4 Lookup
@@ -424,9 +425,11 @@ neither                                      the least recently used stream
                                              is replaced, confidence 0
 ===========================================  ==============================
 
-The match is registered and the stream is written in the next cycle.
-Because the splitter takes a request at most every second cycle, the next
-match always sees the written stream.
+The request is registered before the match, the match is registered, and
+the stream is written in the cycle after that, two cycles after the
+request was taken. Because the splitter takes a request at most every
+second cycle, the next request's match, one cycle after it is taken,
+always sees the written stream.
 
 A stream with confidence 3 is trained. It reads the 64 B lines of the
 request it predicts, starting at its next address, at most

@@ -94,7 +94,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+# Run full-1 repaired to 0 ps after the tree and lost 17.5 ps to global
+# routing, ending 15.4 ps short at sign-off: repair now aims 20 ps past zero.
+export SETUP_SLACK_MARGIN     = 20
+# Scan-enable pins ended at 0.325 ns of slew against 0.32 ns once routed
+# (run full-1): repair_design now keeps 10% below the limits.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------------

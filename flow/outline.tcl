@@ -110,8 +110,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # Outline on the grids
 # ----------------------------------------------------------------------------
 
+# RTL freeze fixes the outline from the routed area of run full-1 (11,242
+# um2 with the macros) at 53% and 2:1: 377 rows, a core of 207.90 x 101.79
+# um and a die of 212.22 x 106.11 um (runs/full-1.rst, section 6). The
+# estimate above is still written beside it for comparison.
+set frozen_rows  377
+
 set margin_y     $margin
-set row_count    [expr {int(round($core_height / $row_step))}]
+set estimated_rows [expr {int(round($core_height / $row_step))}]
+set row_count    $frozen_rows
 set core_height  [expr {$row_count * $row_step}]
 set die_height   [expr {$core_height + 2.0 * $margin_y}]
 set die_width    [expr {2.0 * $die_height}]
@@ -140,9 +147,12 @@ set lines [list \
     [format "macro_hold_area_um2      %10.1f"     $hold_area] \
     [format "tap_area_um2             %10.1f"     $tap_area] \
     [format "macro_area_um2           %10.1f"     $macro_area] \
+    [format "estimated_rows           %8d"        $estimated_rows] \
+    [format "frozen_rows              %8d"        $row_count] \
     [format "core_um                  %.3f x %.3f" $core_width $core_height] \
     [format "die_um                   %.3f x %.3f" $die_width $die_height] \
-    [format "planned_utilization_pct  %10.2f"     [expr {100.0 * $utilization}]]]
+    [format "planned_utilization_pct  %10.2f"     [expr {100.0 * $utilization}]] \
+    [format "full1_routed_util_pct    %9.2f"     [expr {100.0 * 11242.0 / ($core_width * $core_height)}]]]
 
 set report [open $::env(WORK_HOME)/outline.txt w]
 puts $report [join $lines "\n"]

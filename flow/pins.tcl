@@ -71,7 +71,11 @@ set die_y1     [expr {double([$die yMax]) / $dbu}]
 # Pins keep clear of the corners by the core margin
 set corner_clearance 3.0
 set pin_depth        0.4
-set north_depth      1.0
+# North pins reach down from the edge by less than the layer's greatest
+# vertical width (480 nm on M4, 640 nm on M6) and by an odd multiple of its
+# least width, as the layout rules require. At 1 um they broke both rules
+# (run full-1).
+set north_depth      {M4 0.456 M6 0.608}
 set layers           {M4 M6}
 set layer_width      {M4 0.024 M6 0.032}
 set north_pitch      1.0
@@ -93,7 +97,7 @@ proc place_side {pins x} {
 
 # Pins at a fixed pitch along the north edge, from a start point eastwards.
 # The pin placer puts a pin on a horizontal layer only on a side edge, so
-# these are drawn directly, as 0.4 x 1 um shapes that reach down from the die
+# these are drawn directly, as shapes 0.4 um wide that reach down from the die
 # edge. Each crosses many tracks of its own layer and is centred on a track
 # of the vertical layer above it (M5 over M4, M7 over M6), so that the router
 # finds vias well inside the die. A stub on the top track alone left the
@@ -114,7 +118,7 @@ proc place_north {pins x_start first_index} {
         }
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin [$tech findLayer $layer] \
-            [expr {round(($centre_x - $pin_depth / 2.0) * $dbu)}] [expr {round(($die_y1 - $north_depth) * $dbu)}] \
+            [expr {round(($centre_x - $pin_depth / 2.0) * $dbu)}] [expr {round(($die_y1 - [dict get $north_depth $layer]) * $dbu)}] \
             [expr {round(($centre_x + $pin_depth / 2.0) * $dbu)}] [expr {round($die_y1 * $dbu)}]
         $bpin setPlacementStatus FIRM
 

@@ -96,6 +96,8 @@ dict for {inst_name pins} $by_macro {
 }
 puts "post_cts.tcl: $hung macros clocked from the register tree through their own buffer"
 
+source [file join [file dirname [info script]] tap_clock.tcl]
+
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree, then repair
 # ----------------------------------------------------------------------------
@@ -106,6 +108,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+detailed_placement
+
+source [file join [file dirname [info script]] tap_hold.tcl]
+
 detailed_placement
 check_placement -verbose
 

@@ -35,6 +35,34 @@ module pfe_stride (
     logic [3:0]         stream_age    [STREAMS];
 
     // ------------------------------------------------------------------------
+    // Training input register
+    // ------------------------------------------------------------------------
+
+    // The demand request that trains the streams is registered before the
+    // match. Taken straight from the splitter, the ingress head, the match
+    // against all 16 streams and the select of the target stream's fields
+    // made one path that missed setup at the slow corner by 15.4 ps (sign-off
+    // run full-1, u_ingress.head_pkt to u_stride.update_last).
+    logic        match;
+    logic [40:0] match_address;
+    logic [1:0]  match_length;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            match <= 1'b0;
+        end else begin
+            match <= train;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (train) begin
+            match_address <= train_address;
+            match_length  <= train_length;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Training match
     // ------------------------------------------------------------------------
 
@@ -53,8 +81,8 @@ module pfe_stride (
         region_index = '0;
         oldest_index = '0;
         for (int i = STREAMS - 1; i >= 0; i--) begin
-            exact_match[i]  = stream_valid[i] & (stream_stride[i] != '0) & (stream_next[i] == train_address);
-            region_match[i] = stream_valid[i] & (stream_last[i][40:15] == train_address[40:15]);
+            exact_match[i]  = stream_valid[i] & (stream_stride[i] != '0) & (stream_next[i] == match_address);
+            region_match[i] = stream_valid[i] & (stream_last[i][40:15] == match_address[40:15]);
             oldest[i]       = (stream_age[i] == 4'd15);
             if (exact_match[i]) begin
                 exact_index = 4'(i);
@@ -86,8 +114,10 @@ module pfe_stride (
     // ------------------------------------------------------------------------
 
     // The match and the target stream's fields are registered, and the
-    // stream is written in the next cycle. The splitter takes a request at
-    // most every second cycle, so the next match sees the written stream.
+    // stream is written in the next cycle, two cycles after the request was
+    // taken. The splitter takes a request at most every second cycle, so the
+    // next request's match, one cycle after it is taken, sees the written
+    // stream.
     logic        update;
     logic [40:0] update_address;
     logic [1:0]  update_length;
@@ -102,14 +132,14 @@ module pfe_stride (
         if (rst) begin
             update <= 1'b0;
         end else begin
-            update <= train;
+            update <= match;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (train) begin
-            update_address    <= train_address;
-            update_length     <= train_length;
+        if (match) begin
+            update_address    <= match_address;
+            update_length     <= match_length;
             update_target     <= target;
             update_exact      <= target_exact;
             update_region     <= target_region;
