@@ -22,29 +22,27 @@ only register-file views.
 The outline is computed from the synthesized netlist by ``flow/outline.tcl``
 before the floorplan step. The placed area is the synthesized cell area plus
 the growth that later steps bring, and the core is sized so that cells, taps
-and macros fill 53% of it. The terms are listed below with the values of
-run ``full-1``, a synthesis of the full RTL with IFT_ENTRIES at 48 (48,886
-cells besides the macros). The figures move with the RTL until it is
-frozen.
+and macros fill 53% of it. The terms are listed below for the frozen RTL
+with IFT_ENTRIES at 48 (run ``full-2``, 48,193 cells besides the macros).
 
 =============================  ===========  =======================================
 Term                           Area (um2)   Basis
 =============================  ===========  =======================================
-Synthesized cells              6,889.3      netlist after synthesis, macros apart
-Scan flops                       703.4      9,649 DFFHQN flops to SDFH, own areas
-Repair and tree buffers          759.3      10% of the two lines above
+Synthesized cells              6,861.2      netlist after synthesis, macros apart
+Scan flops                       706.6      9,693 DFFHQN flops to SDFH, own areas
+Repair and tree buffers          756.8      10% of the two lines above
 Hold buffers at macro inputs     544.6      1,494 inputs, 5 BUFx2 each
-Taps and end caps                137.2      one per row end and per 25 um of row
+Taps and end caps                136.9      one per row end and per 25 um of row
 Macros                         2,498.3      4 of 128x64, 5 of 64x64, 2 of 32x46
-Total                         11,532.1
+Total                         11,504.4
 =============================  ===========  =======================================
 
 The repair allowance covers the clock tree, timing repair, the lockup
-latches (845 on this netlist) and the scan port buffers. The hold allowance
-follows from the register files' hold requirement of about 50 ps at every
-corner, which costs up to five small buffers on each macro input. After
-clock tree synthesis this netlist measured 50%, and after global routing
-and its repair 52%, against the planned 53.1% (run ``full-1``).
+latches and the scan port buffers. The hold allowance follows from the
+register files' hold requirement of about 50 ps at every corner, which
+costs up to five small buffers on each macro input. In run ``full-1`` the
+design measured 50% of its core after clock tree synthesis and 51.8% once
+routed, against the planned 53.1%, so the estimate is about 2% high.
 
 1.2 Dimensions
 --------------
@@ -58,14 +56,18 @@ positive root of 2h\ :sup:`2` + 4.32h = A / 0.53, rounded to whole rows.
 =============================  ===========================
 Quantity                       Value
 =============================  ===========================
-Die                            214.920 x 107.460 um
-Core                           210.600 x 103.140 um
-Rows                           382
-Planned utilization            53.1%
+Die                            212.220 x 106.110 um
+Core                           207.900 x 101.790 um
+Rows                           377
+full-1 routed area            53.1% of this core
 Utilization check              53% +1.0 / -1.0 points
 =============================  ===========================
 
-The outline changes with the netlist until RTL freeze, when it is fixed.
+The outline is fixed at RTL freeze. It was sized from the routed area of
+run ``full-1`` (11,242 um2 with the macros), which filled 51.8% of that
+run's core of 382 rows, so that the same area fills 53% of the core above.
+``flow/outline.tcl`` still writes the estimate of section 1.1 beside the
+fixed outline (382 rows for the frozen netlist).
 
 2 Zones and macros
 ==================
@@ -73,7 +75,7 @@ The outline changes with the netlist until RTL freeze, when it is fixed.
 2.1 Zones
 ---------
 
-The core is cut into three zones of equal width (70.20 um). Each macro is
+The core is cut into three zones of equal width (69.30 um). Each macro is
 placed in the zone of the logic that it serves, as given below.
 
 =======  ==================================================  ===============================
@@ -109,20 +111,20 @@ placement is given below, with the lower left corner of each macro.
 Instance (leaf)        Master       Edge   Orient  Origin (um)
 =====================  ===========  =====  ======  ================
 u_staging_ram0         64x64        south  R0      13.824, 2.160
-u_staging_ram1         64x64        north  R0      13.824, 77.280
+u_staging_ram1         64x64        north  R0      13.824, 75.936
 u_staging_ram2         64x64        south  R0      34.128, 2.160
-u_staging_ram3         64x64        north  R0      34.128, 77.280
+u_staging_ram3         64x64        north  R0      34.128, 75.936
 u_tracker_ram          64x64        south  R0      54.864, 2.160
-u_tag_ram0             32x46        north  MY      76.032, 88.464
-u_tag_ram1             32x46        south  MY      76.032, 2.160
-u_data_ram0            128x64       south  MY      171.936, 2.160
-u_data_ram1            128x64       north  MY      171.936, 71.664
-u_data_ram2            128x64       south  MY      192.240, 2.160
-u_data_ram3            128x64       north  MY      192.240, 71.664
+u_tag_ram0             32x46        north  MY      75.168, 87.120
+u_tag_ram1             32x46        south  MY      75.168, 2.160
+u_data_ram0            128x64       south  MY      168.912, 2.160
+u_data_ram1            128x64       north  MY      168.912, 70.320
+u_data_ram2            128x64       south  MY      189.648, 2.160
+u_data_ram3            128x64       north  MY      189.648, 70.320
 =====================  ===========  =====  ======  ================
 
-Between the north and south macros of each column a band stays open, 47 um
-high in the west and 36 um high in the east, through which the return data,
+Between the north and south macros of each column a band stays open, 46 um
+high in the west and 35 um high in the east, through which the return data,
 the copy path into staging and the response data run on M5 to M7.
 
 2.3 Keep-outs
@@ -206,9 +208,9 @@ once every cell is placed.
 
 The bumps stand on one array at a 50 um pitch, with VDD and VSS alternating
 in a checkerboard, centred on the die with every pad inside it. The die holds
-four columns and two rows, at x = 32.46, 82.46, 132.46 and 182.46 um and
-y = 28.73 and 78.73 um. The south-west bump is VDD. Each bump feeds the M9
-straps of its own net under its 16 um pad, two straps for each bump, at three
+four columns and two rows, at x = 31.11, 81.11, 131.11 and 181.11 um and
+y = 28.06 and 78.06 um. The south-west bump is VDD. Each bump feeds the M9
+straps of its own net under its 16 um pad, two or three straps for each bump, at three
 points along each strap. ``make bumps`` writes this map as the TOML table
 ``power.sources`` in ``signoff/gauja_pfe.bumps.toml``, generated by
 ``flow/bump_map.tcl`` from the floorplan database. The IR figure rests on the

@@ -37,7 +37,7 @@ The chip can read the final database or the GDS with the netlist.
 2 Outline and pins
 ==================
 
-The die is 214.920 x 107.460 um with the core inset by 2.160 um on every
+The die is 212.220 x 106.110 um with the core inset by 2.160 um on every
 side. Signal pins alternate between M4 and M6 along each edge, in the order
 of the Gauja-PFE Interface, section 1.2. Signals are routed on M2 to M7,
 and M8 and M9 carry only the power grid, so the chip may route over the
@@ -57,17 +57,17 @@ below with the centre of each pad.
 ======  ===========  ===========
 Net     x (um)       y (um)
 ======  ===========  ===========
-VDD     32.46        28.73
-VSS     32.46        78.73
-VSS     82.46        28.73
-VDD     82.46        78.73
-VDD     132.46       28.73
-VSS     132.46       78.73
-VSS     182.46       28.73
-VDD     182.46       78.73
+VDD     31.11        28.06
+VSS     31.11        78.06
+VSS     81.11        28.06
+VDD     81.11        78.06
+VDD     131.11       28.06
+VSS     131.11       78.06
+VSS     181.11       28.06
+VDD     181.11       78.06
 ======  ===========  ===========
 
-Each bump lands on the two M9 straps of its own net under its pad. The
+Each bump lands on the two or three M9 straps of its own net under its pad. The
 sign-off IR check feeds the grid at three points along each of those
 straps, which is the map in ``signoff/gauja_pfe.bumps.toml``. If the
 package gives another pitch, pad size or net pattern, the map and the M8
