@@ -534,25 +534,44 @@ The model's trace for messages fault 1 runs as follows.
 5. A's old beat 0 arrives, is passed on as tag 0 beat 0, and the block
    writes it as B's data.
 
-The testbench case (``test=reset``) is as follows.
+The testbench case (``test=reset``) does not replay this trace step by
+step. It resets the clk domain ten times from random traffic, with
+``rst_n`` low for 4 cycles in the first four rounds and for 5 to 40 cycles
+after that. After each release the host sends one read of one to four lines
+with a random ID in the first cycle that ``w_req_ready`` allows, and the
+scoreboard checks its response. The flit-layer model waits out the return
+time of every read that was out at the reset before it grants a request
+credit, and its credit check fails if a credit comes earlier. With the rule
+kept, the model sends none of the old beats, so that old and new beats of
+one tag never meet in this run.
 
-1. ID 0 reads 128 B at address A. The flit-layer model returns nothing.
-2. When both east reads (tags 0 and 1) have been sent, ``rst_n`` is low for
-   4 cycles.
-3. After ``e_active`` rises, the host sends ID 0 a read of 128 B at address
-   B in the first cycle that ``w_req_ready`` allows.
-4. The flit-layer model returns A's beats in the order beat 1, beat 0, 20
-   cycles after ``e_active`` rises, and discards them.
-5. Check that no ``e_req_credit`` is granted before the last old beat is
-   discarded, that B's reads then use tags 0 and 1, and that the response
-   carries B's data.
+The credit check was seen to fail once, with the flit-layer model granting
+while old reads were out (Gauja-PFE Verification, section 9, row "flit
+layer rule (S2)").
 
-The credit check of step 5 was seen to fail once, with the flit-layer
-model granting while old reads were out (Gauja-PFE Verification, section 9,
-row "flit layer rule"). The case in which the rule is off and B's beat 0
-overtakes A's, so that the scoreboard reports A's data in B's response, is
-not in the bench. It needs a switch in the flit-layer model that the bench
-does not have, and it stays open in the test plan.
+The fault itself is run as ``test=reset`` with the plusarg
+``+flit_rule_off`` added, which makes the flit-layer model break the rule
+as in the trace above (Gauja-PFE Verification, section 3). The model then
+grants request credits after ``e_active`` rises without waiting for the old
+reads, and the beats of the old reads still come back. On a tag that an old
+read shares with a new one, the old beat 1 comes first and is discarded,
+but the old beat 0 is held back until the new read's beat 0 has come. The
+model discards that beat in place of the old one and passes the old beat 0
+on as the new read's data. The credit check prints its message
+once after each reset and does not end the run. The run must fail, so it is
+not an entry of the run table.
+
+With seed 1 the run ended in the first reset round with the lines below.
+The request sent through the reset (ID 249) reads line 0x028000012f6, and
+its first beat carries beat 0 of line 0x004c0000002, which was read with
+tag 0 before the reset. No check other than the credit check fired before
+the scoreboard's. Without the plusarg the run passes.
+
+::
+
+   flit: flit model granted a request credit before the old reads were discarded (cycle 190, rule off)
+   flit: tag 0 beat 0 of old line 0x004c0000002 passed on for line 0x028000012f6, data 0x3255f220a01f7349 (cycle 292)
+   BENCH FAIL: model: ID 249 address 0x0a000004bd80 line 0 beat 0: data 0x3255f220a01f7349, expected 0x4e0371b843fcf595 (version 0 to 0) (cycle 305, 339000)
 
 5.2 Repeated half and stray tag
 -------------------------------

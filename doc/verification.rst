@@ -220,6 +220,18 @@ the table while nothing is being looked up, and a second copy of a half that
 has landed while the other half has not. Free tags are walked in turn, with
 the other half on each pass, so two passes send both halves of every tag.
 
+The plusarg ``+flit_rule_off`` makes the model break the last rule of the
+table, to show the fault of Gauja-PFE Models, section 5.1. Request credits
+are then granted from the first cycle after ``e_active`` rises without
+waiting for the old reads, and the beats of the old reads still come back
+after their round trip. The model discards the next beat of each tag and
+half that an old read still owes, as a flit layer that tells old returns by
+tag and half alone would. On a shared tag the far side sends the old beat 1
+ahead of the new one, but holds the old beat 0 back until the new read's
+beat 0 has come, so the old beat 0 reaches the block as the new read's
+data. The grant check of that rule then prints its message once after each
+reset and does not end the run. The switch is off by default.
+
 4 Host model
 ============
 
@@ -313,6 +325,10 @@ The plusargs list for the run table is, in order: ``+test=workload``,
 ``+test=config``, ``+test=returns``, ``+test=reset``, ``+test=tap_reset``,
 ``+test=mbist``, ``+test=mbist_fault +sram_fault=u_staging_ram2``,
 ``+test=mbist_fault +sram_fault=u_tag_ram1`` and ``+test=tap``.
+
+The run ``+test=reset +flit_rule_off`` (section 3) is not in the table,
+because it must fail. It is run by hand, and its result is given in
+section 9.
 
 6 TAP tests
 ===========
@@ -528,6 +544,8 @@ misses its limit.
 
 Each check was made to fail once by a bad input planted in a scratch copy
 of the bench, one per run, with the message given. The copy is not kept.
+The bad input of the row "old return after reset" is the switch of
+section 3 instead, which stays in the bench.
 
 ========================  ============================  ===========  ========================
 Check                     Bad input                     Run          Message begins
@@ -557,6 +575,7 @@ return credit late        one pulse ignored             workload     not granted
 return credit unearned    one beat not owed             workload     no beat earned
 return credit in reset    pulse seen in reset           reset        while e_active is low
 flit layer rule (S2)      grants with old reads out     reset        before the old reads
+old return after reset    ``+flit_rule_off``            reset        model: ID ... data
 tdo bit                   one tdo bit inverted          tap          tap: tdo
 tour signature            one bit inverted in the tour  tap          transition ... signature
 test outcome              a fail flag forced            mbist        no fail flag

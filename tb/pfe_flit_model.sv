@@ -50,6 +50,7 @@ module pfe_flit_model
   int              repeat_half     = 0;
   int              near_tag        = 0;
   int              near_half       = 0;
+  bit              rule_off        = 0;
   longint unsigned seed            = 1;
 
   // Lines whose returns wait until the test releases them
@@ -78,6 +79,18 @@ module pfe_flit_model
   int          ret_credits    = 0;
   bit          active_before  = 0;
 
+  // Old reads whose beats still reach the flit layer with the rule off
+  typedef struct {
+    int              tag;
+    longint unsigned line;
+    int unsigned     version;
+    bit              pending [2];
+    longint          due [2];
+  } old_read_t;
+
+  old_read_t   old_reads [$];
+  bit          rule_noted     = 0;
+
   longint      req_cycle [longint unsigned];
   longint      complete_cycle [longint unsigned];
   longint      beats_sent                        = 0;
@@ -94,6 +107,7 @@ module pfe_flit_model
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    rule_off       = $test$plusargs("flit_rule_off");
     random         = new(seed, 3);
     e_req_credit   = 0;
     e_ret_valid    = 0;
@@ -110,6 +124,8 @@ module pfe_flit_model
       released[tag]    = -1;
       reads[tag].valid = 0;
     end
+    if (rule_off)
+      $display("flit: request credit rule after reset is off (+flit_rule_off)");
   end
 
   function automatic void fail(string text);
@@ -132,11 +148,22 @@ module pfe_flit_model
   // the old block for its round trip and then discards it, and clears both
   // credit pools.
   function automatic void enter_reset();
+    old_read_t old_read;
     foreach (reads[tag]) begin
       if (reads[tag].valid) begin
         old_due.push_back(reads[tag].due[0] > reads[tag].due[1] ? reads[tag].due[0] : reads[tag].due[1]);
         if (old_due[$] > old_due_latest)
           old_due_latest = old_due[$];
+        if (rule_off) begin
+          old_read.tag     = tag;
+          old_read.line    = reads[tag].line;
+          old_read.version = reads[tag].version;
+          for (int half = 0; half < 2; half++) begin
+            old_read.pending[half] = !reads[tag].sent[half];
+            old_read.due[half]     = reads[tag].due[half];
+          end
+          old_reads.push_back(old_read);
+        end
       end
       reads[tag].valid = 0;
       released[tag]    = -1;
@@ -151,6 +178,34 @@ module pfe_flit_model
     repeat_half    = 0;
     next_valid     = 0;
     next_credit    = 0;
+    rule_noted     = 0;
+  endfunction
+
+  // ==========================================================================
+  // Old returns with the rule off
+  // ==========================================================================
+
+  // The flit layer knows an old return only by its tag and half, and drops
+  // the next beat that matches. The far side sends an old beat 1 ahead of a
+  // new read's beat 1 on the same tag, but holds an old beat 0 back until the
+  // new read's beat 0 has come, so the new beat 0 is the one dropped.
+  function automatic int old_read_of(int tag, int half);
+    foreach (old_reads[index])
+      if (old_reads[index].tag == tag && old_reads[index].pending[half])
+        return index;
+    return -1;
+  endfunction
+
+  function automatic void drop_old_returns(longint when);
+    for (int index = old_reads.size() - 1; index >= 0; index--) begin
+      if (old_reads[index].pending[1] && old_reads[index].due[1] <= when)
+        old_reads[index].pending[1] = 0;
+      if (old_reads[index].pending[0] && old_reads[index].due[0] <= when
+          && !(reads[old_reads[index].tag].valid && !reads[old_reads[index].tag].sent[0]))
+        old_reads[index].pending[0] = 0;
+      if (!old_reads[index].pending[0] && !old_reads[index].pending[1])
+        old_reads.delete(index);
+    end
   endfunction
 
   // ==========================================================================
@@ -253,6 +308,18 @@ module pfe_flit_model
     strays_sent++;
   endfunction
 
+  // The new beat is dropped for the old one, which takes its slot
+  function automatic void pass_old_beat(int tag, int half);
+    int index;
+    index = old_read_of(tag, half);
+    if (index < 0)
+      return;
+    old_reads[index].pending[half] = 0;
+    next_data = line_beat(old_reads[index].line, half, old_reads[index].version);
+    $display("flit: tag %0d beat %0d of old line 0x%011h passed on for line 0x%011h, data 0x%016h (cycle %0d)",
+             tag, half, old_reads[index].line, reads[tag].line, next_data[63:0], cycle);
+  endfunction
+
   function automatic void schedule_beat(longint when);
     int     choice;
     int     choice_half;
@@ -264,7 +331,7 @@ module pfe_flit_model
     foreach (reads[tag])
       for (int half = 0; half < 2; half++)
         if (reads[tag].valid && !reads[tag].sent[half] && reads[tag].due[half] <= when
-            && !held_lines.exists(reads[tag].line)) begin
+            && !held_lines.exists(reads[tag].line) && !(rule_off && half == 1 && old_read_of(tag, 1) >= 0)) begin
           ready_count++;
           if (shuffle ? random.below(ready_count) == 0 : reads[tag].due[half] < oldest) begin
             choice      = tag;
@@ -279,6 +346,8 @@ module pfe_flit_model
     next_tag   = 6'(choice);
     next_beat  = 1'(choice_half);
     next_data  = line_beat(reads[choice].line, choice_half, reads[choice].version);
+    if (rule_off)
+      pass_old_beat(choice, choice_half);
     if (reads[choice].sent[0] && reads[choice].sent[1]) begin
       reads[choice].valid = 0;
       released[choice]    = when;
@@ -328,12 +397,21 @@ module pfe_flit_model
       granted_unused++;
 
     // Grants and beats for the next cycle
-    next_credit = old_due.size() == 0 && granted_unused < credit_limit && credit_budget != 0
+    next_credit = (rule_off || old_due.size() == 0) && granted_unused < credit_limit && credit_budget != 0
                   && random.chance(credit_percent);
     if (next_credit && credit_budget > 0)
       credit_budget--;
-    if (next_credit && cycle < old_due_latest)
-      fail("flit model granted a request credit before the old reads were discarded");
+
+    // With the rule off the check is printed once a reset and the run goes
+    // on, so that the scoreboard can see what the block makes of it
+    if (next_credit && cycle < old_due_latest) begin
+      if (!rule_off)
+        fail("flit model granted a request credit before the old reads were discarded");
+      else if (!rule_noted)
+        $display("flit: flit model granted a request credit before the old reads were discarded (cycle %0d, rule off)",
+                 cycle);
+      rule_noted = 1;
+    end
     if (!hold_returns && ret_credits > 0 && random.chance(beat_percent)) begin
       if (!pick_injection(cycle + 1))
         schedule_beat(cycle + 1);
@@ -349,6 +427,8 @@ module pfe_flit_model
     for (int index = old_due.size() - 1; index >= 0; index--)
       if (old_due[index] <= cycle)
         old_due.delete(index);
+    if (rule_off)
+      drop_old_returns(cycle);
     if (armed && !e_active)
       reset_cycle();
     else if (armed)

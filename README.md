@@ -50,9 +50,6 @@ Open:
 - RTL freeze is not declared. The functional setup miss calls for one more
   RTL change in the stride detector, and the outline for freeze is derived
   in `runs/full-1.rst` (212.22 x 106.11 um) but not yet built.
-- The bench has no case in which the flit layer breaks the credit rule
-  after a reset and the scoreboard then sees old data (Gauja-PFE Models,
-  section 5.1).
 
 ## Targets and results
 
