@@ -7,8 +7,9 @@
 CI_SIGNOFF := build/signoff
 
 # The function checks run on CPUs of their own beside the flow, which
-# takes FLOW_CPUS, so that make -j2 ci keeps both within 15 cores.
-CI_CPUS := 8-14
+# takes FLOW_CPUS, so that make -j2 ci keeps both within 15 cores. Both can
+# be set from the environment, to run CI beside a flow run.
+CI_CPUS ?= 8-14
 
 # Bench, coverage and mutants on the RTL
 ci-function:
