@@ -255,6 +255,20 @@ and data registers are clocked through the TAP clock multiplexer
 mode holds ``test_mode`` by case analysis and disables the deselected leg of
 the multiplexer, so no register sees both clocks.
 
+The flow holds ``test_mode`` at 0, so the tree under the multiplexer is built
+for ``tck``. The multiplexer's ``clk`` input is taken off the clock net
+before the tree is built, like the macros' clock pins, because the tree
+builder took it for a register pin and balanced it with a chain of eleven
+delay buffers, which clocked the TAP registers 360 ps after the mean of the
+``clk`` registers in test mode (run ``full-1``). Once the tree exists, the
+input is hung on the register tree as many levels above the nearest leaf
+buffer as the multiplexer and the tree under it have cells, three in run
+``full-2``. After the repair under the flow constraints, the multiplexer is
+switched to its ``clk`` leg with ``test_mode`` at 1 for one more hold repair
+at the same 15 ps margin, and the flow constraints are then restored. Run
+``full-1`` had missed hold by 282 ps at 14 synchronizer inputs in the scan
+modes without it.
+
 6 Scan
 ======
 

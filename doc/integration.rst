@@ -103,6 +103,13 @@ TAP and scan     40%        40%        tester, of the clock that times
                                        them
 ===============  =========  =========  =================================
 
+The TAP pins keep their ``tck`` budgets in every mode. In the scan modes the
+TAP instruction and data registers are clocked from ``clk``, so ``tdi`` into
+them and ``tdo`` from them are asynchronous to ``tck`` there, and the block
+bounds each of these paths to one ``clk`` period inside the block. The
+tester must hold ``tdi`` steady around a capture pulse and must not strobe
+``tdo`` against ``tck`` while ``clk`` shifts the chains.
+
 ``rst_n`` and ``trst_n`` are asynchronous. ``rst_n`` must be low for at
 least 4 ``clk`` cycles and ``trst_n`` for at least 20 ns. The flit layer
 must keep the credit rule of the Gauja-PFE Interface after ``e_active``
