@@ -36,21 +36,30 @@ script, and the flow repairs it to a 15 ps margin at both corners.
 The sign-off runs below were made with the machine's ``signoff`` command,
 each into its own folder under ``build/signoff``.
 
-=========  ============================================  ================================================
-Run        Checks                                        Result
-=========  ============================================  ================================================
-fn1        lock, design, bench, coverage, mutants        pass, 27 of 30 mutants caught
-mut_1      lock, design, bench, coverage, mutants        pass, 30 of 30 mutants caught
-cx3        crossings on the placed database              pass, 15 of 15
-early-2    ``--early`` on the globally placed database   pass: placement, sdc, constrained, exceptions
-grt-1      the checks that need no routed wires, on      pass: gatesim, equiv, size, structure, macros,
-           the global-route database of ``full-1``       crossings, placement. grid failed on supply pins
-                                                         that the flow connects only in its final step.
-                                                         Timing, power and IR need extracted wires.
+=========  ==============================================  ================================================
+Run        Checks                                          Result
+=========  ==============================================  ================================================
+fn1        lock, design, bench, coverage, mutants          pass, 27 of 30 mutants caught
+mut_1      lock, design, bench, coverage, mutants          pass, 30 of 30 mutants caught
+cx3        crossings on the placed database                pass, 15 of 15
+early-2    ``--early`` on the globally placed database     pass: placement, sdc, constrained, exceptions
+grt-1      the checks that need no routed wires, on the    pass: gatesim, equiv, size, structure, macros,
+           global-route database of ``full-1``             crossings, placement. grid failed on supply pins
+                                                           that the flow connects only in its final step.
+                                                           Timing, power and IR need extracted wires.
 full-1     every group, on the final layout of ``full-1``  see the record of ``full-1``, section 5. Slack,
-                                                         electrical, clocks, drc and ir miss, and the
-                                                         own utilization check misses.
-=========  ============================================  ================================================
+                                                           electrical, clocks, drc and ir miss, and the
+                                                           own utilization check misses.
+fn2        lock, design, bench, coverage, mutants on the   pass, 30 of 30 mutants caught, bench figures
+           frozen RTL                                      as in ``mut_1``
+flitrule   lock, design, bench, coverage, with the         pass, every run log the same as in ``fn2``
+           flit-layer switch added to the bench
+early-4    ``--early`` on the globally placed database     pass: placement, sdc, constrained, exceptions
+           of ``full-2``
+grt-2      the checks that need no routed wires, on the    pass: gatesim (24 of 24), equiv, rtl, size,
+           global-route database of ``full-2``             structure, macros, crossings (15 of 15),
+                                                           placement
+=========  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by
 ``scripts/signoff_excerpt.py``.
