@@ -62,17 +62,17 @@ The first review produced the ten findings below.
      - Macro internal power is counted on top of the locked 2.0 mW per macro.
      - high
      - The flow writes run-time Liberty copies of the macros without internal power.
-     - power check of run ``full-1`` (passed, with the sign-off configuration reading the copies)
+     - power check of runs ``full-1`` and ``full-2`` (passed, with the sign-off configuration reading the copies)
    * - R9
      - One source point per bump overstates the drop.
      - medium
      - Each bump is given as several points across its pad.
-     - ir check of run ``full-1`` (24 points on each net; VSS 2.58% against 2.4%, listed as a miss)
+     - ir check of runs ``full-1`` (24 points on each net; VSS 2.58% against 2.4%) and ``full-2`` (after the straps were widened; VSS 1.83%, VDD 1.75%, passed)
    * - R10
      - An outline set from the unscanned netlist overshoots 53% utilization.
      - low
      - The outline is fixed at RTL freeze from the first full pass's routed area.
-     - utilization check of run ``full-1`` (51.8% routed, listed as a miss); the outline for freeze is derived in its record
+     - utilization check of run ``full-1`` (51.8% routed); the outline fixed at RTL freeze from its routed area gave 52.94% in run ``full-2`` (passed)
 
 2 Second review
 ===============
@@ -107,7 +107,7 @@ The second review worked six more cases through the plan, and each held for it. 
      - Offset VDD and VSS arrays at 50 um each give twice the bumps that a 50 um pitch allows, so the drop is understated.
      - high
      - One 50 um bump array with VDD and VSS alternating in a checkerboard, given to sign-off as its power sources.
-     - ir check of run ``full-1`` (VSS 2.58% against 2.4%, listed as a miss)
+     - ir check of run ``full-2`` (VSS 1.83% against 2.4%, passed; 2.58% in run ``full-1`` before the straps were widened)
    * - S5
      - MBIST started while staging holds responses that the host has not taken overwrites them, and the host waits forever.
      - high

@@ -185,7 +185,8 @@ straps of 1.6 um at an 8.0 um pitch, 40% of their layer, and its VSS drop
 was 2.58% against the 2.4% limit at the south-west corner, 60 um from the
 nearest VSS bumps (run full-1). The straps were widened to 2.0 um at a
 7.2 um pitch, 56% of the layer, which cuts the resistance of those layers
-by 28%. 2.0 um is the widest strap that the M8 layout rule allows.
+by 28%. 2.0 um is the widest strap that the M8 layout rule allows. The
+drop of run ``full-2`` was 1.83% on VSS and 1.75% on VDD.
 
 The vias above M6 are given a cut pitch, because the default arrays break the
 cut spacing of V6 and V7 and the wire check on V8. The values are 0.078 um

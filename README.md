@@ -12,44 +12,56 @@ clocked at 900 MHz, with an IEEE 1149.1 TAP, memory BIST on every macro and
 
 ![Layout of gauja_pfe](doc/figures/layout.png)
 
-The picture is the final GDS of run `full-1` (214.9 x 107.5 um, M1 to M9,
+The picture is the final GDS of run `full-2` (212.2 x 106.1 um, M1 to M9,
 with the 11 register files in the north and south rows), drawn by
 `scripts/layout_image.py`. The kit's register-file views have no layout of
 their own, so only their pins and the grid over them show.
 
 ## Status
 
-The block is **not signed off**. Run `full-1` was built from the RTL,
-constraints and flow of commit 682d03d, which later commits leave
-unchanged, and the bench figures come from the bench of commit 23b5655
-(runs `mut_1` and `full-1`). Records of the runs are in `runs/`, and each
-miss stands in `signoff/pending` with its figure.
+The block is **not signed off**. RTL freeze is declared at commit 2ebc0a5,
+and the outline is fixed at a die of 212.22 x 106.11 um (377 rows).
+
+RTL freeze. The last RTL change registers the stride detector's training
+request ahead of the stream match, because the functional setup of run
+`full-1` missed by 15.4 ps at SS on the path from the ingress head through
+the match into the training register (sign-off run `full-1`,
+`slack:setup/func`). The bench, coverage and mutation figures did not move
+(run `fn2`). The outline was sized from the routed area of run `full-1`
+(11,242 um2 with the macros) at 53% and 2:1 (`runs/full-1.rst`, section 6)
+and is fixed in `flow/outline.tcl`. Any later RTL change needs a reason from
+a report, a review or a failing test.
 
 Closed:
 - Trial netlist. All units and the 11 macros at full size, with IFT_ENTRIES
   set to 48 from the cell count. The bench passes on the RTL, with 100% line
-  and branch coverage and 30 of 30 mutants caught. The placed design meets
-  the trial target of a setup WNS no worse than -56 ps at SS (-6.9 ps, run
-  `full-1`), and `signoff run --early` passes on the placed database (run
-  `early-2`).
+  and branch coverage and 30 of 30 mutants caught (run `fn2`).
 - CI. `.ci/run` passes from a clean clone with an empty HOME in about 20
-  minutes.
-- The first full pass as far as a complete run. Run `full-1` reached GDS
-  with no routing violation, and the whole `signoff run` was made on it in
-  every mode at the slow, typical and fast corners. The project's own
-  checks ran on its final netlist and database.
+  minutes on 15 cores, and in 26 minutes on three (trial of commit 718ca1f).
+- The first full pass. Run `full-1` reached GDS with no routing violation,
+  and the whole `signoff run` was made on it in every mode at the slow,
+  typical and fast corners, with the project's own checks on its final
+  netlist and database. Its misses led to the changes of run `full-2`
+  (`runs/full-2.rst`).
+- The pass on the frozen RTL. Run `full-2` reached GDS in 3 h 52 min at 12
+  threads, and the whole `signoff run` on it (run `full-2`) closed the
+  test-mode hold, the capture-mode TAP pins, port skew, slew, both DRC rules,
+  the VSS drop and utilization of run `full-1`. 23 groups pass, and the
+  project's own checks all pass.
 
-Open:
-- Sign-off misses of run `full-1`, each listed in `signoff/pending`:
-  functional setup at SS (-15.4 ps, 19 endpoints in the stride detector's
-  update), hold of 14 synchronizer inputs in the test-mode clocking
-  (-282 ps), the TAP pins and port skew in capture mode, the slew of 12 to
-  14 scan-enable pins (0.325 ns against 0.32), two DRC rules at the north
-  pins (9 markers), static IR drop on VSS (2.58% against 2.4%) and
-  utilization (51.8% against 53%).
-- RTL freeze is not declared. The functional setup miss calls for one more
-  RTL change in the stride detector, and the outline for freeze is derived
-  in `runs/full-1.rst` (212.22 x 106.11 um) but not yet built.
+Open (the two setup misses stand in `signoff/pending`):
+- Functional and MBIST setup at SS: -5.9 ps at one endpoint, the stride
+  detector's match into `u_stride.update_last[11]` (run `full-2`). The
+  flow repaired it to +20 ps at global routing and detailed routing took
+  26 ps. It is to be closed by an ECO stage on the routed database, which
+  is not written yet.
+- Capture-mode setup at SS: -7.8 ps from `scan_in[0]` to the scan input of
+  the falling-edge `tdo_data` flop at the head of chain 0, a path that
+  `scan_en` at 0 leaves unused in capture (run `full-2`).
+- The `test=reset` run keeps the flit layer's credit rule and sends none of
+  the old beats, so old and new beats of one tag meet only in the run with
+  `+flit_rule_off`, which is made by hand and must fail (Gauja-PFE Models,
+  section 5.1).
 
 ## Targets and results
 
@@ -58,33 +70,33 @@ sign-off command runs, and the others are flow runs with records in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup WNS at SS, func: -6.9 ps placed, +0.1 ps after the tree, -15.4 ps routed and extracted | `full-1` |
-| Placed timing (trial target) | WNS >= -56 ps | -6.9 ps, TNS -155.7 ps | `full-1`, `place-ift48` |
-| Cells | about 50,000 | 48,897 synthesized, 50,055 placed, 56,323 after the tree | `full-1` |
-| Response beats per kcycle | >= 999 | 1,000 (strided 1,000) | `mut_1` |
-| East reads per kcycle | >= 499 | 500 (strided 500) | `mut_1` |
-| Request to east | <= 6 cycles | 4 | `mut_1` |
-| Return to response | <= 8 cycles | 6 | `mut_1` |
-| MBIST through the TAP | <= 19,999 cycles | 1,311 | `mut_1` |
-| Line and branch coverage | >= 90% | 100%, 100% | `mut_1` |
-| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `mut_1` |
-| Crossings | every crossing listed | 15 of 15 | `full-1` |
-| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | `full-1` |
-| Equivalence | proved | 6 of 6 | `full-1` |
-| Utilization | 53% +- 1 | 51.8% routed | `full-1` |
-| SLVT share | <= 28% | 0.63% routed | `full-1` |
-| Scan chains | 16, within one flop | 16 of 603 or 604 flops, 845 lockup latches | `full-1` |
-| Global route | no overflow | no overflow | `full-1` |
-| Scan shift through every chain | pass | 16 of 16 chains on the final netlist | `full-1` |
-| Setup, all modes and corners | >= 0 | func and mbist -15.4 ps at SS; capture -7.26 ns (TAP pins); shift met | `full-1` |
-| Hold, all modes and corners | >= 0 | func and mbist met; shift and capture -282 ps at SS (14 synchronizer inputs) | `full-1` |
-| Port skew and clock slew | sign-off's bounds | met but for tdo_data in capture (0.362 ns) | `full-1` |
-| Slew | Liberty's | 12 to 14 scan-enable pins at 0.325 ns against 0.32 | `full-1` |
-| Static IR drop | <= 2.4% | VSS 2.58%, VDD within | `full-1` |
-| Power | reported | passes its check, macros at 2.0 mW each | `full-1` |
-| Routing, LVS | clean | clean | `full-1` |
-| DRC | no rule beyond a stock block's | M4.W.2 and M6.W.2 at the north pins, 9 markers | `full-1` |
-| Own checks on the final netlist | pass | scan, four-state, MBIST (2,070 cycles, 11 of 11 faults named), chains, SLVT pass; utilization 51.8% misses | `full-1` |
+| Clock | 900 MHz (1.111 ns) | setup WNS at SS, func: -11.4 ps placed, +19.5 ps after the tree, +20.1 ps after global-route repair, -5.9 ps routed and extracted | `full-2` |
+| Placed timing (trial target) | WNS >= -56 ps | -11.4 ps, TNS -147.2 ps | `full-2` |
+| Cells | about 50,000 | 48,204 synthesized, 49,678 placed, 55,290 after the tree, 56,198 final | `full-2` |
+| Response beats per kcycle | >= 999 | 1,000 (strided 1,000) | `fn2`, `full-2` |
+| East reads per kcycle | >= 499 | 500 (strided 500) | `fn2`, `full-2` |
+| Request to east | <= 6 cycles | 4 | `fn2`, `full-2` |
+| Return to response | <= 8 cycles | 6 | `fn2`, `full-2` |
+| MBIST through the TAP | <= 19,999 cycles | 1,311 | `fn2`, `full-2` |
+| Line and branch coverage | >= 90% | 100%, 100% | `fn2`, `full-2` |
+| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `fn2`, `full-2` |
+| Crossings | every crossing listed | 15 of 15 | `full-2` |
+| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | `full-2` |
+| Equivalence | proved | 6 of 6 | `full-2` |
+| Utilization | 53% +- 1 | 52.94% routed | `full-2` |
+| SLVT share | <= 28% | 0.94% routed | `full-2` |
+| Scan chains | 16, within one flop | 16 of 605 or 606 flops, 816 lockup latches | `full-2` |
+| Global route | no overflow | no overflow | `full-2` |
+| Scan shift through every chain | pass | 16 of 16 chains on the final netlist | `full-2` |
+| Setup, all modes and corners | >= 0 | func and mbist -5.9 ps at SS (1 endpoint); capture -7.8 ps at SS (scan_in[0] to the chain-0 head); shift, TT and FF met | `full-2` |
+| Hold, all modes and corners | >= 0 | met, worst +7.8 ps (capture, FF) | `full-2` |
+| Port skew and clock slew | sign-off's bounds | met: port skew 23 ps, clock-pin slew 51.0 ps at TT | `full-2` |
+| Slew, capacitance | Liberty's | met | `full-2` |
+| Static IR drop | <= 2.4% | VSS 1.83%, VDD 1.75% | `full-2` |
+| Power | reported | 41.2 mW, macros at 2.0 mW each | `full-2` |
+| Routing, LVS | clean | clean | `full-2` |
+| DRC | no rule beyond a stock block's | met, 0 judged markers on 49 windows | `full-2` |
+| Own checks on the final netlist | pass | scan, four-state, MBIST (2,070 cycles, 11 of 11 faults named), chains, utilization, SLVT pass | `full-2` |
 
 ## Tools
 
@@ -99,7 +111,7 @@ checker (`apt-get install rumur`).
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min |
-| `make signoff` | from a clean checkout: the flow to GDS, the chain definitions from the final database, the whole `signoff run`, then the project's own checks and their self-tests | about 5 hours at 8 threads: 4 h 35 min of flow in run `full-1` (3 h 36 min of it in detailed routing) and about 30 min of sign-off |
+| `make signoff` | from a clean checkout: the flow to GDS, the chain definitions from the final database, the whole `signoff run`, then the project's own checks and their self-tests | about 4 h 30 min: in run `full-2`, 3 h 52 min of flow at 12 threads (`NUM_CORES=12 FLOW_CPUS=0-11`, 2 h 49 min of it in detailed routing) and 37 min of sign-off; run `full-1` took 4 h 35 min of flow at the default 8 threads |
 | `make model` | the two Murphi models | about 6 min |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final` | one flow stage each, redone when the content of its inputs changes | |
 
