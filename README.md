@@ -36,8 +36,9 @@ Closed:
 - Trial netlist. All units and the 11 macros at full size, with IFT_ENTRIES
   set to 48 from the cell count. The bench passes on the RTL, with 100% line
   and branch coverage and 30 of 30 mutants caught (run `fn2`).
-- CI. `.ci/run` passes from a clean clone with an empty HOME in about 20
-  minutes on 15 cores, and in 26 minutes on three (trial of commit 718ca1f).
+- CI. `.ci/run` passes from a clean clone with an empty HOME in 17 minutes
+  on 15 cores (trial of commit 0fd7a6d), and in 26 minutes on three (trial
+  of commit 718ca1f).
 - The first full pass. Run `full-1` reached GDS with no routing violation,
   and the whole `signoff run` was made on it in every mode at the slow,
   typical and fast corners, with the project's own checks on its final
@@ -110,7 +111,7 @@ checker (`apt-get install rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min |
+| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 17 min |
 | `make signoff` | from a clean checkout: the flow to GDS, the chain definitions from the final database, the whole `signoff run`, then the project's own checks and their self-tests | about 4 h 30 min: in run `full-2`, 3 h 52 min of flow at 12 threads (`NUM_CORES=12 FLOW_CPUS=0-11`, 2 h 49 min of it in detailed routing) and 37 min of sign-off; run `full-1` took 4 h 35 min of flow at the default 8 threads |
 | `make model` | the two Murphi models | about 6 min |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final` | one flow stage each, redone when the content of its inputs changes | |
