@@ -282,11 +282,11 @@ signoff-run: $(STAMPS)/eco.done
 signoff: $(STAMPS)/eco.done
 	@failed=0; \
 	$(MAKE) --no-print-directory chains CHAIN_VARIANT=eco CHAIN_STAGE=6_final.odb || failed=1; \
-	$(MAKE) --no-print-directory views VIEWS_CPUS=$(FLOW_CPUS) || failed=1; \
+	$(MAKE) --no-print-directory views VIEWS_CPUS=$(FLOW_CPUS) VIEWS_JOBS=4 || failed=1; \
 	$(MAKE) --no-print-directory views-self-test VIEWS_CPUS=$(FLOW_CPUS) || failed=1; \
 	$(MAKE) --no-print-directory signoff-run || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	$(MAKE) --no-print-directory own-checks-self-test || failed=1; \
-	$(MAKE) --no-print-directory views-check VIEWS_CPUS=$(firstword $(subst -, ,$(OWN_CPUS))) || failed=1; \
+	$(MAKE) --no-print-directory views-check VIEWS_CPUS=$(OWN_CPUS) || failed=1; \
 	$(MAKE) --no-print-directory views-check-self-test VIEWS_CPUS=$(firstword $(subst -, ,$(OWN_CPUS))) || failed=1; \
 	exit $$failed

@@ -17,8 +17,9 @@ against the extracted parasitics and changes no placement, routing, flop
 or latch. Run ``eco-4`` wrote a GDS that lacked seven M2 shapes of its
 database, which its sign-off LVS found, so run ``eco-5`` applies the same
 swaps to a fresh copy of the routed database. The views in ``build/views``
-were built from the database of ``eco-5``, and their LEF and Liberty
-models are identical to those built from ``eco-4`` and committed. Figures
+were built from the database of ``eco-5``. The Liberty models and minimum
+models committed are those of run ``model-7``, made from the same
+database. Figures
 in these notes name the run that made them.
 
 1 Views
@@ -29,7 +30,8 @@ in these notes name the run that made them.
 
 ``make views`` empties ``build/views`` and writes every view again from the
 final database, so that no view outlives the database it came from. The
-LEF abstract and the three Liberty models are also committed in ``views/``,
+LEF abstract, the three Liberty models and their minimum models are also
+committed in ``views/``,
 and the sign-off run compares the committed copies with those just built.
 The views are listed below.
 
@@ -42,6 +44,8 @@ Netlist for the top's LVS    ``gauja_pfe_lvs.v``                        no
 Abstract                     ``gauja_pfe.lef``                          yes
 Timing models                ``gauja_pfe_SS.lib``, ``_TT.lib``,         yes
                              ``_FF.lib``
+Minimum timing models        ``gauja_pfe_SS_min.lib``, ``_TT_min.lib``, yes
+                             ``_FF_min.lib``
 Parasitics                   ``gauja_pfe_SS.spef``, ``_TT.spef``,       no
                              ``_FF.spef``
 Constraints                  ``gauja_pfe_func.sdc``, ``_mbist.sdc``,    no
@@ -73,6 +77,25 @@ clock port's driving cell to every arc and the top would count it again.
 The area of each model is the die outline, and its leakage is the block's
 total from the power report at that corner, as given below.
 
+The model command writes one table for each clock-to-output arc, from the
+latest path alone. Its tables also came out up to 28 ps late at 10 fF
+(run ``model-5``). OpenSTA keeps the port load that a net had when its
+parasitics were first reduced, and in the model's session the constraints
+ask for the clock arrival at the registers after their own ``set_load``
+(5 fF on the east, TAP and scan outputs, 10 fF on the west), so a probe
+of ``e_req_valid`` gave the same arrival at 0, 5 and 10 fF. So the same session times every clock-to-output arc on the
+flat block at each of the seven loads of the model's table (1.44 to
+92.16 fF), with the SPEF read again after each ``set_load``, from each
+clock edge at its port, latest and earliest, with the slew at the port.
+``scripts/views_liberty.py`` writes the latest figures into the model and
+the earliest into the minimum model, and gives the output pins no
+capacitance of their own, since the tables already hold the block's port
+wiring. The two files differ in nothing else. A top reads the model for
+its late paths and the minimum model for its early ones, in OpenSTA with
+``read_liberty -max gauja_pfe_SS.lib`` and ``read_liberty -min
+gauja_pfe_SS_min.lib``, and in other timers as the minimum library of the
+model.
+
 ======  ===========  ===========
 Corner  Voltage (V)  Leakage (mW)
 ======  ===========  ===========
@@ -87,8 +110,9 @@ extraction corner, so the three files are the same extraction under the
 name of each corner.
 
 ``make signoff`` also times every port arc of each model against the
-final layout with the parasitics of its corner, within 5 ps or 2%, and
-compares the models' clock latency with the tree.
+final layout with the parasitics of its corner, within 5 ps or 2%, early
+paths through the minimum model, and compares the models' clock latency
+with the tree.
 
 Each SDC is the mode file of ``constraints/`` as the tool resolves it on
 the final netlist at the three corners. The port budgets count from the
@@ -108,6 +132,12 @@ The views have the limits listed below.
   capture must be timed on the netlist with the mode SDCs.
 - The models carry no OCV derate. The top must apply its own early and
   late derate to the block's arcs.
+- A top that reads only ``gauja_pfe_CORNER.lib`` times its early paths with
+  the latest clock-to-output arrivals, which is optimistic for hold by up
+  to 19.3 ps at SS and 10.0 ps at FF (at 11.52 fF, run ``model-7``). The
+  minimum model must be read beside it.
+- The clock-to-output tables are timed at zero slew on the clock port and
+  are indexed by load alone.
 - The three SPEF files are one extraction. The block was signed off with it
   at every corner, and no minimum or maximum RC extraction exists.
 - The SDCs name pins inside the block, so they can only be read with the
@@ -644,15 +674,14 @@ the sign-off command's checks. The worst setup slack is +19.2 ps at SS
 command (run ``release-1``). The open items and limitations that remain
 are listed below.
 
-- The Liberty models' clock-to-output arcs fail the project's check against
-  flat timing (run ``model-5``, 5 ps or 2%): at SS 1,334 of 2,831 arcs, with
-  the minimum clock-to-output up to 46.4 ps later in the model than flat
-  (22.6 ps at FF) and the maximum from -1.0 to +27.9 ps off. The models
-  write one table an output arc, from the latest path, so the fastest path
-  to an output is lost. Hold at the top must be timed flat with
-  ``gauja_pfe.v`` and the SPEF of the views, not through the models. The
-  input setup and hold arcs and the clock latency of the models match flat
-  timing at every corner.
+- The Liberty models pass the project's check against flat timing at SS,
+  TT and FF (run ``model-7``, 2,831 arcs a corner, worst difference
+  0.32 ps), with the early paths timed through the minimum models. The
+  check measures one load and zero input slew, so other loads rest on the
+  seven-point tables. A top that reads the models without the minimum
+  models is optimistic for hold (section 1.3). The release run
+  ``release-1`` was made with the earlier models, and the new ones passed
+  the sign-off command's rebuilt check alone (run ``rebuilt-7``).
 
 - Run ``eco-4`` passed no LVS, because its GDS lacked seven M2 shapes of
   the database. Run ``eco-5`` applied the same swaps to a fresh copy of the

@@ -405,8 +405,9 @@ lef        ``gauja_pfe.lef``, the port table of    the signal pins in the order 
                                                    VSS on M9 alone, at least one bump site,
                                                    and OpenROAD reads back every pin
 liberty    ``gauja_pfe_SS.lib``, ``_TT.lib`` and   OpenSTA reads each model with a positive
-           ``_FF.lib``                             area of ``gauja_pfe``, and each has its
-                                                   leakage and a VDD supply pin
+           ``_FF.lib`` and their minimum models    area of ``gauja_pfe``, and each has its
+           (``gauja_pfe_SS_min.lib`` and the       leakage and a VDD supply pin
+           other corners)
 netlist    ``gauja_pfe.v``, ``gauja_pfe_lvs.v``    both hold module ``gauja_pfe``, the plain
            and the flow's list of physical-only    netlist holds no physical-only cell, the
            masters                                 LVS netlist holds them on top of every
@@ -424,15 +425,25 @@ of the design in name or direction.
 
 ``views-check`` compares each Liberty model in ``build/views`` with the
 final database at the model's corner. ``scripts/check_timing_model.sh``
-runs ``check_timing_model.tcl`` twice for each corner. The first run times
+runs ``check_timing_model.tcl`` twice for each corner, the corners side by
+side, one a CPU. The first run times
 the flat block in OpenROAD with the kit libraries of that corner, the macro
 Liberty, the corner's SPEF from ``build/views`` and the functional
 constraints. The driving cells, port delays, derates and clock uncertainty
 are removed, as the model command removes them. The second run reads the
-model alone in OpenSTA, in a wrapper with one port for every pin, and
+model in OpenSTA as the library of late paths and its minimum model as the
+library of early paths (``read_liberty -max`` and ``-min``), in a wrapper
+with one port for every pin, and
 creates the flat block's clocks on its clock pins. Both runs set an input
 slew of 0 and an output load of 10 fF, propagate the clocks and measure the
 arcs below.
+
+OpenSTA reduces the parasitics of a net once and keeps the port load that
+the net had then. The flat run reads the SPEF again after it sets the
+10 fF load, so that this load is seen whatever the constraints time before.
+The figures of run ``model-5``, made without the second read, are the
+same, since the functional constraints time nothing before the tree is
+marked as built.
 
 =================  ============================================================
 Arc                Measured
@@ -529,9 +540,10 @@ liberty      a model without leakage (``views_no_leakage.lib``)
 ``make views-check-self-test`` runs at the first corner (SS) alone. It
 times the good model in OpenSTA and keeps its figures as the reference, so
 the test needs no flat run. The good model must pass against its own
-figures. Two broken copies must each fail with at least one failed arc,
-one with a setup value raised by 20 ps and one with a clock-to-output arc
-of clk removed.
+figures. Three broken views must each fail with at least one failed arc:
+a model with a setup value raised by 20 ps, a model with a clock-to-output
+arc of clk removed, and a minimum model with the earliest clock-to-output
+table of one arc of clk raised by 20 ps.
 
 7 Limits
 ========
@@ -578,11 +590,18 @@ views                  The content of the SDCs beyond their clocks, the pin
                        positions and obstructions of the abstract, the arc
                        values of the models, and the logic of the netlists.
 views-check            Any mode but the functional one, any slew and load but
-                       the one point measured, and the crossings between
+                       the one point measured (10 fF lies between two loads
+                       of the tables, so the interpolation is checked there
+                       and nowhere else), and the crossings between
                        clocks. The three SPEF files are one extraction, so
                        the corners differ only by their cell libraries. Flat
                        and model timing come from the same timer, so an
-                       error shared by both is not seen.
+                       error shared by both is not seen. The models'
+                       clock-to-output tables are themselves timed flat, in
+                       the same way, by ``flow/views_liberty.tcl``, so for
+                       those arcs the check confirms how the tables were
+                       written, read and interpolated, not an independent
+                       extraction.
 self-tests             The self-tests of own-scan (first case), xstate,
                        utilization, slvt and the first two chain cases, and
                        every view case, accept any failure of the check, so
@@ -617,5 +636,8 @@ views         netlists, LEF, Liberty at three corners and four SDCs pass, and
 ============  ===================================================================
 
 The timing models against flat timing (section 5.2) were checked after
-the sign-off run, as run ``model-5``, with the result listed in the
-pending list of the sign-off configuration.
+the sign-off run, as run ``model-5``, and failed on 1,307 to 1,334
+clock-to-output arcs a corner. The models were then rebuilt from the same
+database with flat-timed clock-to-output tables and minimum models, and
+run ``model-7`` passed at SS, TT and FF (worst difference +0.32 ps), with
+its self-test failing all three broken views.

@@ -45,7 +45,8 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func mbist shift capture
 
 VIEWS_FILES   := $(VIEWS)/gauja_pfe.gds $(VIEWS)/gauja_pfe.v $(VIEWS)/gauja_pfe_lvs.v $(VIEWS)/gauja_pfe.lef \
-                 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/gauja_pfe_$(corner).lib $(VIEWS)/gauja_pfe_$(corner).spef) \
+                 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/gauja_pfe_$(corner).lib $(VIEWS)/gauja_pfe_$(corner)_min.lib \
+                                                   $(VIEWS)/gauja_pfe_$(corner).spef) \
                  $(foreach mode,$(VIEWS_MODES),$(VIEWS)/gauja_pfe_$(mode).sdc)
 
 # ----------------------------------------------------------------------------
@@ -81,7 +82,8 @@ views-build: $(VIEWS_FILES)
 	$(VIEWS_PYTHON) scripts/views_check.py sdc $(foreach mode,$(VIEWS_MODES),$(VIEWS)/gauja_pfe_$(mode).sdc)
 	$(VIEWS_PYTHON) scripts/views_check.py lef $(VIEWS)/gauja_pfe.lef --ports doc/interface.rst \
 	    --tech $(VIEWS_TECH) --work $(VIEWS_WORK)
-	$(VIEWS_PYTHON) scripts/views_check.py liberty $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/gauja_pfe_$(corner).lib) \
+	$(VIEWS_PYTHON) scripts/views_check.py liberty \
+	    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/gauja_pfe_$(corner).lib $(VIEWS)/gauja_pfe_$(corner)_min.lib) \
 	    --work $(VIEWS_WORK)
 
 # Every check of the views on a broken case
@@ -90,7 +92,7 @@ views-self-test:
 
 # The committed LEF and Liberty, from the views just built
 views-commit:
-	@for file in gauja_pfe.lef $(foreach corner,$(VIEWS_CORNERS),gauja_pfe_$(corner).lib); do \
+	@for file in gauja_pfe.lef $(foreach corner,$(VIEWS_CORNERS),gauja_pfe_$(corner).lib gauja_pfe_$(corner)_min.lib); do \
 	    $(call views_nonempty,$(VIEWS)/$$file); cp $(VIEWS)/$$file views/$$file; done
 
 # ----------------------------------------------------------------------------
@@ -142,15 +144,24 @@ $(VIEWS)/gauja_pfe_TT.spef $(VIEWS)/gauja_pfe_FF.spef: $(VIEWS)/gauja_pfe_SS.spe
 # Timing models and constraints
 # ----------------------------------------------------------------------------
 
-$(VIEWS)/gauja_pfe_%.lib: $(VIEWS)/gauja_pfe_%.spef $(VIEWS_ODB) flow/views_liberty.tcl scripts/views_liberty.py \
-                          constraints/views.sdc constraints/common.sdc
-	@echo "views: timing model at $*"
+# The model and its minimum model of a corner come from one session. Static
+# patterns, because gauja_pfe_%.lib would also match the minimum models.
+VIEWS_MODELS     := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/gauja_pfe_$(corner).lib)
+VIEWS_MIN_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/gauja_pfe_$(corner)_min.lib)
+
+$(VIEWS_MIN_MODELS): $(VIEWS)/gauja_pfe_%_min.lib: $(VIEWS)/gauja_pfe_%.lib
+	$(call views_nonempty,$@)
+
+$(VIEWS_MODELS): $(VIEWS)/gauja_pfe_%.lib: $(VIEWS)/gauja_pfe_%.spef $(VIEWS_ODB) flow/views_liberty.tcl \
+                 scripts/views_liberty.py constraints/views.sdc constraints/common.sdc
+	@echo "views: timing model and minimum model at $*"
 	@VIEWS_ODB=$(VIEWS_ODB) VIEWS_WORK=$(VIEWS_WORK) VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" \
 	VIEWS_SPEF=$< \
 	$(call views_openroad,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log)
 	$(VIEWS_PYTHON) scripts/views_check.py drivers $(VIEWS_WORK)/liberty_$*.sdc
 	$(VIEWS_PYTHON) scripts/views_liberty.py --raw $(VIEWS_WORK)/gauja_pfe_$*.raw.lib \
-	    --power $(VIEWS_WORK)/power_$*.rpt --outline $(VIEWS_WORK)/outline_$*.txt --corner $* --out $@
+	    --power $(VIEWS_WORK)/power_$*.rpt --outline $(VIEWS_WORK)/outline_$*.txt \
+	    --outputs $(VIEWS_WORK)/outputs_$*.tsv --corner $* --out $@ --out-min $(VIEWS)/gauja_pfe_$*_min.lib
 
 $(VIEWS)/gauja_pfe_%.sdc: constraints/%.sdc $(VIEWS)/gauja_pfe_SS.spef $(VIEWS_ODB) flow/views_sdc.tcl \
                           constraints/common.sdc
@@ -164,9 +175,11 @@ $(VIEWS)/gauja_pfe_%.sdc: constraints/%.sdc $(VIEWS)/gauja_pfe_SS.spef $(VIEWS_O
 # Timing model against flat timing
 # ----------------------------------------------------------------------------
 
-# Each model's port arcs at its corner against the final layout with that
-# corner's parasitics, within 5 ps or 2%; the self-test breaks one arc of a
-# copy of each model.
+# Each model's port arcs at its corner, late paths through the model and
+# early ones through its minimum model, against the final layout with that
+# corner's parasitics, within 5 ps or 2%; the corners run side by side on
+# the CPUs of VIEWS_CPUS. The self-test breaks one arc of a copy of each
+# model and of a minimum model.
 VIEWS_CHECK = MODEL_DIR=$(VIEWS) ODB=$(VIEWS_ODB) SPEF_DIR=$(VIEWS) WORK=$(VIEWS)/check \
               CPUS=$(VIEWS_CPUS) CORNERS="$(VIEWS_CORNERS)" FLOW_HOME=$(FLOW_HOME) \
               scripts/check_timing_model.sh

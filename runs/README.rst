@@ -129,4 +129,11 @@ model-5             ``make views-check`` on the views of run ``eco-5``: the inpu
 model-6             the same check on models whose clock-to-output tables were
                     timed flat, a trial not kept: 685 of 2,831 arcs fail at SS
                     (record ``eco``, section 3.2)
+model-7             ``make views`` and ``make views-check`` on the database of
+                    run ``eco-5`` with clock-to-output tables timed flat at each
+                    load, the SPEF read again after each load, and a minimum
+                    model a corner: 2,831 of 2,831 arcs pass at SS, TT and FF
+                    (record ``eco``, section 3.2, ``runs/reports/model-7.txt``)
+rebuilt-7           ``signoff run --only rebuilt`` on the views of ``model-7``:
+                    7 of 7 committed views equal the built ones
 ==================  ===============================================================

@@ -186,3 +186,45 @@ the load sweep did not replace the constraints' 5 fF port load below about
 check adds its 10 fF to the 11.96 fF of the port wiring. An early latest
 arc is unsafe for setup at a top, so the views were built again as
 before.
+
+Run ``model-7`` (commit after 7369bd7, three CPUs) found the cause of the
+load sweep's failure and mended both faults. Three fresh OpenROAD sessions
+on the ``eco-5`` database timed ``e_req_valid`` with the output load set
+before the first timing. At 0 and 10 fF the arrival was the same, 439.63
+ps, and the net report gave 16.96 fF in total at 0 fF: 11.96 fF of SPEF
+wiring plus the 5 fF that ``common.sdc`` sets, which OpenSTA kept from the
+first reduction of the net's parasitics. That reduction comes from the
+clock-arrival query of ``common.sdc``, which runs once the tree is marked
+as built, as the model session marks it. After reading the SPEF again the
+same net held 11.96 fF plus the set load, and the arrivals became 425.34,
+453.71 and 481.63 ps at 0, 10 and 20 fF. The check's flat run leaves the
+tree unmarked, so its figures were right: they equal those of
+``model-5``.
+
+``flow/views_liberty.tcl`` now times every clock-to-output arc on the flat
+block at the seven loads of the raw model's table (1.44 to 92.16 fF),
+reading the SPEF again after each ``set_load``, latest and earliest, with
+the slew at the port. ``scripts/views_liberty.py`` writes the latest into
+``gauja_pfe_CORNER.lib`` and the earliest into
+``gauja_pfe_CORNER_min.lib``, which differ in nothing else, and gives the
+output pins no capacitance of their own. The check reads the model with
+``read_liberty -max`` and the minimum model with ``-min``. Views took 756 s
+on three CPUs, and the check 15 minutes with the three corners side by
+side.
+
+::
+
+   PASS model: SS, 2831 arcs, 0 failed, worst difference +0.32 ps at scan_out[0] clk rise to out max rise
+   PASS model: TT, 2831 arcs, 0 failed, worst difference +0.19 ps at w_rsp_data[158] clk rise to out max rise
+   PASS model: FF, 2831 arcs, 0 failed, worst difference +0.16 ps at w_rsp_data[145] clk rise to out max fall
+
+The self-test passed: the good view passed against its own figures, and a
+model with a setup value raised by 20 ps, a model without the
+clock-to-output arc of ``e_active``, and a minimum model with that arc's
+earliest table raised by 20 ps each failed. ``signoff run --only rebuilt``
+found the seven committed views equal to the built ones (run
+``rebuilt-7``). The check measures one load (10 fF, between the table's
+5.76 and 11.52 fF) and zero input slew, and the clock-to-output tables
+come from the same timer and method as the check's flat run, so the check
+confirms the writing, reading and interpolation of those tables rather
+than an independent extraction.

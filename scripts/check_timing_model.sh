@@ -4,9 +4,11 @@
 # ============================================================================
 
 # usage: check_timing_model.sh [--self-test]
-# The views (MODEL_DIR/gauja_pfe_CORNER.lib), database (ODB), parasitics
+# The views (MODEL_DIR/gauja_pfe_CORNER.lib and its minimum model
+# MODEL_DIR/gauja_pfe_CORNER_min.lib), database (ODB), parasitics
 # (SPEF_DIR/gauja_pfe_CORNER.spef), work folder (WORK), corners (CORNERS) and CPU
-# list (CPUS) come from the environment. The check passes only when every
+# list (CPUS, a list or range; the corners run side by side, one a CPU, as
+# far as the list goes) come from the environment. The check passes only when every
 # corner prints its PASS line and exits with 0, so a crash, a time-out or a
 # missing line is a failure.
 
@@ -29,9 +31,20 @@ here=$(cd "$(dirname "$0")" && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 corners=${CORNERS:-SS TT FF}
 limit=${TIMEOUT:-3600}
-pin=()
+# One CPU a corner, from the list in CPUS
+cpu_list=()
 if [ -n "$CPUS" ]; then
-    pin=(taskset -c "$CPUS")
+    for part in ${CPUS//,/ }; do
+        if [[ $part == *-* ]]; then
+            for ((cpu = ${part%-*}; cpu <= ${part#*-}; cpu++)); do cpu_list+=("$cpu"); done
+        else
+            cpu_list+=("$part")
+        fi
+    done
+fi
+pin=()
+if [ ${#cpu_list[@]} -gt 0 ]; then
+    pin=(taskset -c "${cpu_list[0]}")
 fi
 mkdir -p "$WORK"
 
@@ -74,8 +87,9 @@ flat() {
 }
 
 model() {
-    local corner=$1 lib=$2 log=$3
+    local corner=$1 lib=$2 log=$3 lib_min=${4:-${2%.lib}_min.lib}
     env ${SAVE:+SAVE=$SAVE} ${REFERENCE:+REFERENCE=$REFERENCE} STAGE=model CORNER=$corner WORK=$WORK MODEL=$lib \
+        MODEL_MIN=$lib_min \
         timeout "$limit" "${pin[@]}" sta -no_splash -threads 1 -exit "$here/check_timing_model.tcl" > "$log" 2>&1
     local status=$?
     verdict=$(grep -E "^(PASS|FAIL) model: " "$log" | tail -1)
@@ -95,24 +109,28 @@ model() {
 # The good view's own figures are the reference, so the test needs no flat
 # run and does not depend on how well the view matches the block. The good
 # view must pass against them, and a copy with one setup value raised by
-# 20 ps, and another with one clock-to-output arc removed, must fail.
+# 20 ps, another with one clock-to-output arc removed, and a minimum model
+# with one clock-to-output table raised by 20 ps, must fail.
 if [ $self_test -eq 1 ]; then
     corner=${corners%% *}
     good=$MODEL_DIR/gauja_pfe_$corner.lib
+    good_min=$MODEL_DIR/gauja_pfe_${corner}_min.lib
     reference=$WORK/reference_$corner.tsv
-    if [ ! -f "$good" ]; then
-        echo "FAIL model self-test: no view $good"
-        exit 1
-    fi
+    for view in "$good" "$good_min"; do
+        if [ ! -f "$view" ]; then
+            echo "FAIL model self-test: no view $view"
+            exit 1
+        fi
+    done
     rm -f "$reference"
     SAVE=$reference model "$corner" "$good" "$WORK/reference_$corner.log"
     if [ ! -s "$reference" ] || [ "$(tail -1 "$reference")" != "end" ]; then
         echo "FAIL model self-test: no reference figures from $good, see $WORK/reference_$corner.log"
         exit 1
     fi
-    python3 - "$good" "$WORK" "$corner" <<'END' || exit 1
+    python3 - "$good" "$WORK" "$corner" "$good_min" <<'END' || exit 1
 import re, sys
-good, work, corner = sys.argv[1:]
+good, work, corner, good_min = sys.argv[1:]
 text = open(good).read()
 setup = re.search(r'timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)', text)
 clocked = re.search(r'\n\s*timing\(\) \{\s*related_pin : "clk";\s*timing_type : rising_edge;', text)
@@ -126,14 +144,26 @@ for end in range(text.index("{", clocked.start()), len(text)):
     if depth == 0:
         break
 open(f"{work}/removed_{corner}.lib", "w").write(text[:clocked.start()] + text[end + 1:])
+text = open(good_min).read()
+early = re.search(r'\n\s*timing\(\) \{\s*related_pin : "clk";\s*timing_type : rising_edge;\s*'
+                  r'cell_rise\(template_1\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)', text)
+if not early:
+    sys.exit("FAIL model self-test: no rising_edge arc to break in " + good_min)
+raised = ",".join("%.5f" % (float(value) + 20.0) for value in early.group(1).split(","))
+open(f"{work}/early_{corner}_min.lib", "w").write(text[:early.start(1)] + raised + text[early.end(1):])
 END
     if ! REFERENCE=$reference model "$corner" "$good" "$WORK/good_$corner.log"; then
         echo "FAIL model self-test: the good view failed against its own figures ($verdict)"
         exit 1
     fi
-    for broken in shifted removed; do
+    for broken in shifted removed early; do
         log=$WORK/${broken}_$corner.log
-        if REFERENCE=$reference model "$corner" "$WORK/${broken}_$corner.lib" "$log"; then
+        if [ $broken = early ]; then
+            views=("$good" "$WORK/early_${corner}_min.lib")
+        else
+            views=("$WORK/${broken}_$corner.lib" "$good_min")
+        fi
+        if REFERENCE=$reference model "$corner" "${views[0]}" "$log" "${views[1]}"; then
             echo "FAIL model self-test: the $broken view passed, see $log"
             exit 1
         fi
@@ -144,7 +174,7 @@ END
         echo "the $broken view failed: ${verdict#FAIL model: }"
         grep -E " FAIL$" "$log" | head -4
     done
-    echo "PASS model self-test: at $corner the good view passed, the shifted and removed views failed"
+    echo "PASS model self-test: at $corner the good view passed, the shifted, removed and early views failed"
     exit 0
 fi
 
@@ -152,14 +182,44 @@ fi
 # Check
 # ----------------------------------------------------------------------------
 
-failed=0
-for corner in $corners; do
-    if ! flat "$corner"; then
-        failed=1
-        continue
+# Each corner in a process of its own, on the next CPU of the list
+check_corner() {
+    local corner=$1 cpu=$2
+    if [ -n "$cpu" ]; then
+        pin=(taskset -c "$cpu")
     fi
-    model "$corner" "$MODEL_DIR/gauja_pfe_$corner.lib" "$WORK/model_$corner.log" || failed=1
-    echo "$verdict"
+    if ! flat "$corner" > "$WORK/verdict_$corner.txt"; then
+        return 1
+    fi
+    model "$corner" "$MODEL_DIR/gauja_pfe_$corner.lib" "$WORK/model_$corner.log"
+    local status=$?
+    echo "$verdict" > "$WORK/verdict_$corner.txt"
+    return $status
+}
+
+pids=()
+index=0
+for corner in $corners; do
+    rm -f "$WORK/verdict_$corner.txt"
+    cpu=""
+    if [ ${#cpu_list[@]} -gt 0 ]; then
+        cpu=${cpu_list[$((index % ${#cpu_list[@]}))]}
+    fi
+    check_corner "$corner" "$cpu" &
+    pids+=($!)
+    index=$((index + 1))
+done
+failed=0
+index=0
+for corner in $corners; do
+    wait "${pids[$index]}" || failed=1
+    if [ -s "$WORK/verdict_$corner.txt" ]; then
+        cat "$WORK/verdict_$corner.txt"
+    else
+        echo "FAIL model: $corner gave no verdict"
+        failed=1
+    fi
+    index=$((index + 1))
 done
 if [ $failed -ne 0 ]; then
     echo "FAIL model: see the tables in $WORK/model_CORNER.log"

@@ -210,6 +210,14 @@ if {$stage eq "flat"} {
     }
     common_setup
 
+    # OpenSTA reduces a net's parasitics once and keeps the port load that
+    # the net had then. With ::clock_tree_built unset the constraints time
+    # nothing before this point, but the parasitics are read again after the
+    # load is set, so that the check's load is seen whatever the constraints
+    # do (flow/views_liberty.tcl, which sets it, times the constraints'
+    # clock arrivals at their own loads).
+    read_spef $::env(SPEF)
+
     set clocks {}
     set clock_ports {}
     set out [open $flat_file w]
@@ -243,6 +251,7 @@ if {$stage eq "flat"} {
 
 if {$stage ne "model"} { fail "STAGE must be flat or model, not $stage" }
 if {![info exists ::env(MODEL)] || ![file isfile $::env(MODEL)]} { fail "no model file in MODEL" }
+if {![info exists ::env(MODEL_MIN)] || ![file isfile $::env(MODEL_MIN)]} { fail "no minimum model file in MODEL_MIN" }
 set flat_clocks {}
 set lines end
 if {[file isfile $flat_file]} {
@@ -267,10 +276,14 @@ foreach line [lrange $lines 0 end-1] {
     }
 }
 
+# The model serves the late paths and the minimum model the early ones, as
+# a top reads them
 suppress_msg 1010
-read_liberty $::env(MODEL)
-set cell [lindex [get_lib_cells */gauja_pfe] 0]
-if {$cell eq ""} { fail "$::env(MODEL) holds no cell gauja_pfe" }
+read_liberty -max $::env(MODEL)
+read_liberty -min $::env(MODEL_MIN)
+set cells [get_lib_cells */gauja_pfe]
+if {[llength $cells] != 2} { fail "$::env(MODEL) and $::env(MODEL_MIN) hold [llength $cells] cells gauja_pfe, not 2" }
+set cell [lindex $cells 0]
 
 # Without flat figures, every clock pin of the view gets a 1000 ps clock
 if {![dict size $flat_clocks]} {

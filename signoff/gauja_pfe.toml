@@ -168,3 +168,15 @@ built     = "build/views/gauja_pfe_TT.lib"
 [[rebuilt]]
 committed = "views/gauja_pfe_FF.lib"
 built     = "build/views/gauja_pfe_FF.lib"
+
+[[rebuilt]]
+committed = "views/gauja_pfe_SS_min.lib"
+built     = "build/views/gauja_pfe_SS_min.lib"
+
+[[rebuilt]]
+committed = "views/gauja_pfe_TT_min.lib"
+built     = "build/views/gauja_pfe_TT_min.lib"
+
+[[rebuilt]]
+committed = "views/gauja_pfe_FF_min.lib"
+built     = "build/views/gauja_pfe_FF_min.lib"

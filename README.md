@@ -23,11 +23,13 @@ it with the congestion map and the layout without the power grid.
 The whole `signoff run` on the final database gave **SIGNOFF PASS** in all
 four modes at SS, TT and FF (run `eco-5`, 29 groups passed, the rest not
 applicable), and passed the release bars too (run `release-1`). The
-project's own checks pass on the ECO netlist and database, except the new
-check of the Liberty timing models against flat timing, which stands in
-`signoff/pending` (section Open below). Because that own check fails, the
-block is **not yet fully signed off** by the project's rule, which asks for
-the sign-off pass and every own check. RTL freeze is declared at commit
+project's own checks pass on the ECO netlist and database. The check of
+the Liberty timing models against flat timing passes at SS, TT and FF
+since the models' clock-to-output arcs are timed flat and each corner has
+a minimum model for early paths (run `model-7`), and `signoff/pending` is
+empty. The new models were compared with the committed ones by the
+sign-off command's rebuilt check alone (run `rebuilt-7`), not by a whole
+release run. RTL freeze is declared at commit
 2ebc0a5 and the outline is fixed at a die of 212.22 x 106.11 um (377 rows).
 
 The final database is the routed database of run `full-2` after the ECO
@@ -49,11 +51,11 @@ definitions, the views, the sign-off run and the own checks afresh.
 ## Release 1.0
 
 Release 1.0 is the hand-off of this block to chip integration. Its figures
-come from runs `eco-5`, `release-1` and `model-5`. Run `eco-5` was made on
-commit 0b6a310, and runs `release-1` and `model-5` on commit 5e4917f, which
-adds only the timing-model check. The commits after it change documents,
-run records and the text of the pending row, whose key `views-check` was
-in place for run `release-1`. `signoff run --release` on the final
+come from runs `eco-5`, `release-1` and `model-7`. Run `eco-5` was made on
+commit 0b6a310, and run `release-1` on commit 5e4917f, which
+adds only the timing-model check. Run `model-7` rebuilt the Liberty
+models from the same database with flat-timed clock-to-output tables and
+minimum models, and the timing-model check passed on them. `signoff run --release` on the final
 database gave SIGNOFF PASS with 30 groups passing, the record check
 included, in 31 minutes (run `release-1`, `runs/reports/signoff-release-1.txt`).
 
@@ -64,19 +66,17 @@ Closed:
   chains), capture, four-state reset, MBIST (11 of 11 faults named), chains,
   utilization (52.94%) and SLVT share (1.28%) (run `eco-5`).
 - The views: GDS, netlists with and without physical cells, the LEF
-  abstract, Liberty models at SS, TT and FF, SPEF, the mode SDCs and the
+  abstract, Liberty models at SS, TT and FF with a minimum model each for
+  early paths, SPEF, the mode SDCs and the
   tester's chain definitions, built by `make views` (`views/` holds the
   LEF and Liberty, which sign-off compares with the built ones).
+- The timing models against flat timing: 2,831 arcs a corner within 0.32
+  ps at SS, 0.19 ps at TT and 0.16 ps at FF (run `model-7`). The models of
+  run `model-5` had failed on 1,307 to 1,334 clock-to-output arcs a corner.
 
 Open:
-- `views-check`: the Liberty models' clock-to-output arcs differ from flat
-  timing by more than 5 ps or 2% (run `model-5`, `signoff/pending`). The
-  minimum clock-to-output is up to 46.4 ps later in the model than flat at
-  SS and 22.6 ps at FF, because `write_timing_model` writes one table an
-  arc. The input setup and hold arcs and the clock latency match. A top
-  must time hold flat with the netlist and SPEF of the views, as the
-  Gauja-PFE Integration Notes say, and `make signoff` ends with this check
-  failing.
+- Release run on the new models: run `release-1` compared the earlier
+  models. The new ones passed the rebuilt check alone (run `rebuilt-7`).
 - The global-route estimate is optimistic by up to 42 ps on buffered
   high-fanout nets on M2 and M3 (`runs/grt-route-split.rst`). The M2 and M3
   resistances that correct it are proposed and checked on the global-route
@@ -128,7 +128,7 @@ the corner and in the mode named, with extracted parasitics.
 | Routing, LVS | clean | clean | `eco-5` |
 | DRC | no rule beyond a stock block's | 0 judged markers on 49 windows in each of three draws, 110 distinct windows of 242 | `eco-5`, `drc-seed1`, `drc-seed2` |
 | Own checks on the final netlist | pass | chains, utilization, SLVT, scan, capture, four-state, MBIST (11 of 11 faults named) pass, and each self-test fails its broken input | `eco-5` |
-| Timing models against flat timing | within 5 ps or 2% | input setup, hold and clock latency match; 1,334 of 2,831 arcs fail at SS, all clock-to-output (min up to +46.4 ps, max -1.0 to +27.9 ps) | `model-5` |
+| Timing models against flat timing | within 5 ps or 2% | 2,831 of 2,831 arcs a corner pass, worst +0.32 ps (SS), +0.19 ps (TT), +0.16 ps (FF) | `model-7` |
 | Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups | `release-1` |
 
 ## Tools
@@ -144,10 +144,10 @@ checker (`apt-get install rumur`).
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 17 min |
-| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, the whole `signoff run`, the project's own checks, the timing models against flat timing, and their self-tests | about 5 h 40 min at `NUM_CORES=12 FLOW_CPUS=0-11`: 3 h 52 min of flow (run `full-2`, 2 h 49 min of it in detailed routing), 72 min for the ECO, views, sign-off run and own checks (run `eco-5`, with 33 min of sign-off), and about 35 min for the timing-model check on one CPU |
+| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, the whole `signoff run`, the project's own checks, the timing models against flat timing, and their self-tests | about 5 h 40 min at `NUM_CORES=12 FLOW_CPUS=0-11`: 3 h 52 min of flow (run `full-2`, 2 h 49 min of it in detailed routing), 72 min for the ECO, views, sign-off run and own checks (run `eco-5`, with 33 min of sign-off), and about 15 min for the timing-model check, three corners side by side (run `model-7`) |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min |
-| `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, an SDC for each mode | 5 min |
-| `make views-check` | each Liberty model against flat timing at its corner | about 11 min a corner |
+| `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
+| `make views-check` | each Liberty model and its minimum model against flat timing at its corner, the corners side by side | 15 min on three CPUs (run `model-7`) |
 | `make model` | the two Murphi models | about 6 min |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final` | one flow stage each, redone when the content of its inputs changes | |
 
