@@ -187,7 +187,7 @@ check adds its 10 fF to the 11.96 fF of the port wiring. An early latest
 arc is unsafe for setup at a top, so the views were built again as
 before.
 
-Run ``model-7`` (commit after 7369bd7, three CPUs) found the cause of the
+Run ``model-7`` (commit 329c310, three CPUs) found the cause of the
 load sweep's failure and mended both faults. Three fresh OpenROAD sessions
 on the ``eco-5`` database timed ``e_req_valid`` with the output load set
 before the first timing. At 0 and 10 fF the arrival was the same, 439.63
