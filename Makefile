@@ -274,19 +274,23 @@ signoff-run: $(STAMPS)/eco.done
 	taskset -c $(FLOW_CPUS) signoff run signoff/gauja_pfe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # From a clean checkout: the flow to GDS, the ECO, the chain definitions
-# and the hand-off views from the final database, the sign-off command,
-# which compares the committed views with those just built, then the
-# project's own checks, the timing models against flat timing, and their
-# self-tests. Every step runs even when an earlier one misses, and the
-# target fails if any did.
+# and the hand-off views from the final database, then the sign-off
+# command, which compares the committed views with those just built, on
+# FLOW_CPUS, and beside it on OWN_CPUS the project's own checks, the timing
+# models against flat timing, and their self-tests. Every step runs even
+# when an earlier one misses, and the target fails if any did.
 signoff: $(STAMPS)/eco.done
 	@failed=0; \
 	$(MAKE) --no-print-directory chains CHAIN_VARIANT=eco CHAIN_STAGE=6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory views VIEWS_CPUS=$(FLOW_CPUS) VIEWS_JOBS=4 || failed=1; \
 	$(MAKE) --no-print-directory views-self-test VIEWS_CPUS=$(FLOW_CPUS) || failed=1; \
-	$(MAKE) --no-print-directory signoff-run || failed=1; \
-	$(MAKE) --no-print-directory own-checks || failed=1; \
-	$(MAKE) --no-print-directory own-checks-self-test || failed=1; \
-	$(MAKE) --no-print-directory views-check VIEWS_CPUS=$(OWN_CPUS) || failed=1; \
-	$(MAKE) --no-print-directory views-check-self-test VIEWS_CPUS=$(firstword $(subst -, ,$(OWN_CPUS))) || failed=1; \
+	$(MAKE) --no-print-directory signoff-run & signoff_pid=$$!; \
+	{ own=0; \
+	  $(MAKE) --no-print-directory own-checks || own=1; \
+	  $(MAKE) --no-print-directory own-checks-self-test || own=1; \
+	  $(MAKE) --no-print-directory views-check VIEWS_CPUS=$(OWN_CPUS) || own=1; \
+	  $(MAKE) --no-print-directory views-check-self-test VIEWS_CPUS=$(firstword $(subst -, ,$(OWN_CPUS))) || own=1; \
+	  exit $$own; } & own_pid=$$!; \
+	wait $$signoff_pid || failed=1; \
+	wait $$own_pid || failed=1; \
 	exit $$failed

@@ -3,8 +3,10 @@
 # ============================================================================
 
 # Included by the Makefile, and can be run alone with make -f mk/views.mk.
-# make views empties VIEWS and builds every view afresh from FINAL_RESULTS,
-# so a view never outlives the database that it was written from.
+# make views empties VIEWS and builds every view afresh from FINAL_RESULTS
+# whenever the content of the database or of a script or constraint that
+# the views are made from has changed, so a view never outlives the
+# database that it was written from.
 
 VIEWS_MK      := $(lastword $(MAKEFILE_LIST))
 
@@ -69,14 +71,33 @@ VIEWS_PYTHON = taskset -c $(VIEWS_CPUS) python3
 
 .PHONY: views views-build views-self-test views-commit
 
+# Everything that the views are made from. The views are built again when
+# the content of any of these changes or a view is missing, and otherwise
+# kept, so that make signoff can follow make views and make views-commit
+# without a second build.
+VIEWS_INPUTS  := $(VIEWS_ODB) $(VIEWS_GDS) $(VIEWS_TECH) $(VIEWS_RULES) $(VIEWS_MACROS) \
+                 $(call views_libs,SS) $(call views_libs,TT) $(call views_libs,FF) \
+                 $(sort $(wildcard flow/views_*.tcl scripts/views_*.py constraints/*.sdc)) \
+                 doc/interface.rst signoff/gauja_pfe.bumps.toml $(VIEWS_MK)
+
 # The folder is emptied on a line of its own, because make -n still runs
-# every line that calls $(MAKE).
+# every line that calls $(MAKE). The first line writes the inputs' hash
+# beside the folder and empties the folder when the hash differs from the
+# one that the last build left in it; the second builds into an empty
+# folder and keeps the hash.
 views:
-	rm -rf $(VIEWS)
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j$(VIEWS_JOBS) -f $(VIEWS_MK) views-build \
-	    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) FINAL_RESULTS=$(FINAL_RESULTS) VIEWS=$(VIEWS); \
-	echo "views: built in $$(( $$(date +%s) - start )) s from $(FINAL_RESULTS)"
+	@mkdir -p $(dir $(VIEWS)); \
+	{ for file in $(VIEWS_INPUTS); do sha256sum "$$file" || exit 1; done; } | sha256sum > $(VIEWS).inputs; \
+	if cmp -s $(VIEWS).inputs $(VIEWS)/inputs.sha && $(foreach file,$(VIEWS_FILES),test -s $(file) &&) true; then \
+	    echo "views: up to date with $(FINAL_RESULTS), kept"; \
+	else echo "views: inputs changed or a view is missing, built afresh"; rm -rf $(VIEWS); fi
+	@if [ ! -f $(VIEWS)/inputs.sha ]; then \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -j$(VIEWS_JOBS) -f $(VIEWS_MK) views-build \
+	        FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK_HOME) FINAL_RESULTS=$(FINAL_RESULTS) VIEWS=$(VIEWS) && \
+	    cp $(VIEWS).inputs $(VIEWS)/inputs.sha && \
+	    echo "views: built in $$(( $$(date +%s) - start )) s from $(FINAL_RESULTS)"; \
+	fi
 
 views-build: $(VIEWS_FILES)
 	$(VIEWS_PYTHON) scripts/views_check.py sdc $(foreach mode,$(VIEWS_MODES),$(VIEWS)/gauja_pfe_$(mode).sdc)
