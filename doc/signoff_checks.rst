@@ -20,8 +20,10 @@ runs it on a broken input.
 ---------
 
 ``make signoff`` brings the flow to GDS, runs the ECO stage on the routed
-database and then runs the steps below in their order. Every step runs even
-when an earlier one misses, and the target fails if any did.
+database and then runs the steps below. Steps 2 to 4 run in their order.
+Step 5 then runs on the flow's CPUs while steps 6 to 9 run in their order
+beside it on OWN_CPUS. Every step runs even when an earlier one misses,
+and the target fails if any did.
 
 ====  =========================  ===============================================
 Step  Target                     Work
@@ -31,7 +33,9 @@ Step  Target                     Work
                                  the final database (CHAIN_VARIANT=eco,
                                  CHAIN_STAGE=6_final.odb)
 3     ``views``                  every hand-off view from the final database,
-                                 with the view checks of section 5.1
+                                 with the view checks of section 5.1, unless
+                                 the views in ``build/views`` were built from
+                                 inputs of the same content
 4     ``views-self-test``        the view checks on broken cases
 5     ``signoff-run``            the whole ``signoff run``, which also compares
                                  the committed LEF and Liberty with those of
@@ -43,8 +47,9 @@ Step  Target                     Work
 9     ``views-check-self-test``  the timing-model check on broken models
 ====  =========================  ===============================================
 
-Steps 3 and 4 run on the flow's CPUs (FLOW_CPUS, 0 to 7 by default), and
-steps 8 and 9 on the first CPU of OWN_CPUS.
+Steps 3 to 5 run on the flow's CPUs (FLOW_CPUS, 0 to 7 by default), steps
+6 and 8 on OWN_CPUS (8 to 11 by default, one corner a CPU in step 8), and
+step 9 on the first CPU of OWN_CPUS. The two CPU lists must not overlap.
 
 1.2 Final database
 ------------------
