@@ -676,9 +676,11 @@ are listed below.
 
 - The Liberty models pass the project's check against flat timing at SS,
   TT and FF (run ``model-7``, 2,831 arcs a corner, worst difference
-  0.32 ps), with the early paths timed through the minimum models. The
-  check measures one load and zero input slew, so other loads rest on the
-  seven-point tables. A top that reads the models without the minimum
+  0.32 ps), with the early paths timed through the minimum models, and
+  again with the clock-to-output arcs also at 40 fF (run ``model-8``,
+  4,191 arcs a corner, worst difference 1.84 ps). The check measures two
+  loads and zero input slew, so other loads rest on the seven-point
+  tables. A top that reads the models without the minimum
   models is optimistic for hold (section 1.3). The release run
   ``release-1`` was made with the earlier models, and the new ones passed
   the sign-off command's rebuilt check alone (run ``rebuilt-7``).

@@ -441,11 +441,14 @@ library of early paths (``read_liberty -max`` and ``-min``), in a wrapper
 with one port for every pin, and
 creates the flat block's clocks on its clock pins. Both runs set an input
 slew of 0 and an output load of 10 fF, propagate the clocks and measure the
-arcs below.
+arcs below, and then time the clock-to-output arcs again at 40 fF, named
+``... at 40fF`` (OUTPUT_LOADS, ``10 40``). The two loads fall between
+different points of the models' tables (5.76 and 11.52 fF, 23.04 and
+46.08 fF), so the check sees the interpolation in two places.
 
 OpenSTA reduces the parasitics of a net once and keeps the port load that
-the net had then. The flat run reads the SPEF again after it sets the
-10 fF load, so that this load is seen whatever the constraints time before.
+the net had then. The flat run reads the SPEF again after it sets each
+load, so that this load is seen whatever the constraints time before.
 The figures of run ``model-5``, made without the second read, are the
 same, since the functional constraints time nothing before the tree is
 marked as built.
@@ -594,11 +597,11 @@ tester's copy          The cell, scan clock and functional clock of each
 views                  The content of the SDCs beyond their clocks, the pin
                        positions and obstructions of the abstract, the arc
                        values of the models, and the logic of the netlists.
-views-check            Any mode but the functional one, any slew and load but
-                       the one point measured (10 fF lies between two loads
-                       of the tables, so the interpolation is checked there
-                       and nowhere else), and the crossings between
-                       clocks. The three SPEF files are one extraction, so
+views-check            Any mode but the functional one, any input slew but 0,
+                       any load but the two measured (10 and 40 fF, so the
+                       tables' interpolation is checked between 5.76 and
+                       11.52 fF and between 23.04 and 46.08 fF and nowhere
+                       else), and the crossings between clocks. The three SPEF files are one extraction, so
                        the corners differ only by their cell libraries. Flat
                        and model timing come from the same timer, so an
                        error shared by both is not seen. The models'

@@ -136,4 +136,8 @@ model-7             ``make views`` and ``make views-check`` on the database of
                     (record ``eco``, section 3.2, ``runs/reports/model-7.txt``)
 rebuilt-7           ``signoff run --only rebuilt`` on the views of ``model-7``:
                     7 of 7 committed views equal the built ones
+model-8             ``make views-check`` on the views of ``model-7`` with the
+                    clock-to-output arcs timed at 10 and 40 fF: 4,191 of 4,191
+                    arcs a corner pass, worst difference 1.84 ps at 40 fF
+                    (record ``eco``, section 3.2, ``runs/reports/model-8.txt``)
 ==================  ===============================================================

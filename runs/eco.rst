@@ -228,3 +228,12 @@ found the seven committed views equal to the built ones (run
 come from the same timer and method as the check's flat run, so the check
 confirms the writing, reading and interpolation of those tables rather
 than an independent extraction.
+
+Run ``model-8`` added a second load to the check: the clock-to-output arcs
+are timed again at 40 fF, between the tables' 23.04 and 46.08 fF points,
+with the SPEF read again in the flat run. On the views of ``model-7`` it
+passed with 4,191 arcs a corner, the worst difference 1.80 ps at SS, 1.84
+ps at TT and 1.79 ps at FF, all on ``w_rsp_data[13]`` at 40 fF, where the
+linear interpolation between the two table points lies above the flat
+arrival. The self-test failed all three broken views again
+(``runs/reports/model-8.txt``).

@@ -5,7 +5,9 @@
 # Run by scripts/check_timing_model.sh, first in OpenROAD (STAGE=flat) and
 # then in OpenSTA (STAGE=model).
 #
-# An arc passes when the two figures differ by no more than 5 ps or 2% of
+# Clock-to-output arcs are measured at each load of OUTPUT_LOADS (10 and
+# 40 fF unless set), the other arcs at the first. An arc passes when the
+# two figures differ by no more than 5 ps or 2% of
 # the flat figure, whichever is larger. Every arc must exist both ways.
 
 set tolerance_ps  5.0
@@ -23,7 +25,10 @@ set stage  $::env(STAGE)
 set corner $::env(CORNER)
 set work   $::env(WORK)
 set slew   [expr {[info exists ::env(INPUT_SLEW)] ? $::env(INPUT_SLEW) : 0}]
-set load   [expr {[info exists ::env(OUTPUT_LOAD)] ? $::env(OUTPUT_LOAD) : 10}]
+# Output loads in fF: the first for every arc, the others for the
+# clock-to-output arcs again, with the load in the arc's name
+set loads  [expr {[info exists ::env(OUTPUT_LOADS)] ? $::env(OUTPUT_LOADS) : {10 40}}]
+set load   [lindex $loads 0]
 set flat_file [expr {[info exists ::env(REFERENCE)] ? $::env(REFERENCE) : "$work/flat_$corner.tsv"}]
 
 set_cmd_units -time ps -capacitance fF
@@ -95,7 +100,7 @@ proc measure_inputs {clocks clock_ports} {
 
 # Clock to output from each clock edge at the clock port, and input to
 # output through combinational paths.
-proc measure_outputs {clocks} {
+proc measure_outputs {clocks {suffix ""}} {
     set outputs [get_ports [ports output]]
     foreach clock $clocks {
         foreach edge {rise fall} {
@@ -105,7 +110,7 @@ proc measure_outputs {clocks} {
                     foreach end [find_timing_paths -${edge}_from [get_clocks $clock] -${data}_to $outputs -unconstrained \
                                      -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
                         set value [expr {[$end data_arrival_time] * 1e12 - $offset}]
-                        record [list [get_full_name [$end pin]] "$clock $edge to out $side" $data] $value $side
+                        record [list [get_full_name [$end pin]] "$clock $edge to out $side$suffix" $data] $value $side
                     }
                 }
             }
@@ -120,7 +125,7 @@ proc measure_outputs {clocks} {
                 foreach end [find_timing_paths -from [get_ports $port] -${data}_to $outputs -unconstrained \
                                  -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
                     if {[$end target_clk_edge] ne "NULL"} continue
-                    record [list [get_full_name [$end pin]] "from $port $side" $data] \
+                    record [list [get_full_name [$end pin]] "from $port $side$suffix" $data] \
                         [expr {[$end data_arrival_time] * 1e12}] $side
                 }
             }
@@ -236,6 +241,11 @@ if {$stage eq "flat"} {
     measure_latency $clocks
     measure_outputs $clocks
     measure_inputs $clocks $clock_ports
+    foreach extra [lrange $::loads 1 end] {
+        set_load $extra [get_ports [ports output]]
+        read_spef $::env(SPEF)
+        measure_outputs $clocks " at ${extra}fF"
+    }
     foreach key [lsort [array names figures]] {
         puts $out [join [list arc {*}$key $figures($key)] \t]
     }
@@ -332,6 +342,10 @@ common_setup
 model_latency $::env(MODEL) [dict keys $flat_clocks]
 measure_outputs [dict keys $flat_clocks]
 measure_inputs [dict keys $flat_clocks] [concat {*}[dict values [dict map {name clock} $flat_clocks { lindex $clock 3 }]]]
+foreach extra [lrange $::loads 1 end] {
+    set_load $extra [get_ports [ports output]]
+    measure_outputs [dict keys $flat_clocks] " at ${extra}fF"
+}
 
 # The self-test takes the good view's own figures as its reference
 if {[info exists ::env(SAVE)]} {
@@ -352,7 +366,7 @@ set keys [lsort -unique [concat [array names flat] [array names figures]]]
 set failed 0
 set worst 0.0
 set worst_arc ""
-puts [format "%-20s %-26s %-5s %10s %10s %9s  %s" port arc data flat model difference result]
+puts [format "%-20s %-34s %-5s %10s %10s %9s  %s" port arc data flat model difference result]
 foreach key [lsort -dictionary $keys] {
     lassign $key port arc data
     set flat_value  [expr {[info exists flat($key)] ? [format %.2f $flat($key)] : "none"}]
@@ -371,7 +385,7 @@ foreach key [lsort -dictionary $keys] {
         set difference [format %+.2f $difference]
     }
     if {$result eq "FAIL"} { incr failed }
-    puts [format "%-20s %-26s %-5s %10s %10s %9s  %s" $port $arc $data $flat_value $model_value $difference $result]
+    puts [format "%-20s %-34s %-5s %10s %10s %9s  %s" $port $arc $data $flat_value $model_value $difference $result]
 }
 
 set summary "$corner, [llength $keys] arcs, $failed failed, worst difference [format %+.2f $worst] ps$worst_arc"

@@ -147,7 +147,7 @@ checker (`apt-get install rumur`).
 | `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, the whole `signoff run`, the project's own checks, the timing models against flat timing, and their self-tests | about 5 h 40 min at `NUM_CORES=12 FLOW_CPUS=0-11`: 3 h 52 min of flow (run `full-2`, 2 h 49 min of it in detailed routing), 72 min for the ECO, views, sign-off run and own checks (run `eco-5`, with 33 min of sign-off), and about 15 min for the timing-model check, three corners side by side (run `model-7`) |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
-| `make views-check` | each Liberty model and its minimum model against flat timing at its corner, the corners side by side | 15 min on three CPUs (run `model-7`) |
+| `make views-check` | each Liberty model and its minimum model against flat timing at its corner, clock-to-output at 10 and 40 fF, the corners side by side | 16 min on three CPUs (run `model-8`) |
 | `make model` | the two Murphi models | about 6 min |
 | `make synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final` | one flow stage each, redone when the content of its inputs changes | |
 
