@@ -160,6 +160,20 @@ just north of the tracker macro and south of the stride detector, at about
    :width: 100%
    :alt: Global routing congestion of gauja_pfe
 
+The routed layout of run ``full-2`` is shown below without the power grid,
+drawn from its DEF by ``scripts/layout_image.py --signal``, which drops
+every special net, rails included, and draws the cells by their outlines.
+The ECO of run ``eco-5`` moved no wire, so the final database has the same
+routes. The colours are M2 blue, M3 green, M4 orange, M5 purple, M6 teal and
+M7 red. The long horizontal bundles on M6 cross the centre at the height
+of the band between the north and south macros, where the return data, the
+copy path and the response data run (section 2.2), and a vertical bundle on
+M5 and M7 stands at about x = 80 um, beside the tag macros.
+
+.. image:: figures/layout_signal.png
+   :width: 100%
+   :alt: Routed layout of gauja_pfe without the power grid
+
 2.3 Keep-outs
 -------------
 

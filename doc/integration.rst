@@ -44,8 +44,8 @@ Netlist for the top's LVS    ``gauja_pfe_lvs.v``                        no
 Abstract                     ``gauja_pfe.lef``                          yes
 Timing models                ``gauja_pfe_SS.lib``, ``_TT.lib``,         yes
                              ``_FF.lib``
-Minimum timing models        ``gauja_pfe_SS_min.lib``, ``_TT_min.lib``, yes
-                             ``_FF_min.lib``
+Minimum timing models        ``gauja_pfe_SS_min.lib``,                  yes
+                             ``_TT_min.lib``, ``_FF_min.lib``
 Parasitics                   ``gauja_pfe_SS.spef``, ``_TT.spef``,       no
                              ``_FF.spef``
 Constraints                  ``gauja_pfe_func.sdc``, ``_mbist.sdc``,    no
@@ -670,9 +670,11 @@ group passes or has nothing to judge, and the pending list held no row of
 the sign-off command's checks. The worst setup slack is +19.2 ps at SS
 (functional, MBIST and capture modes, into
 ``u_stride.update_confidence[0]``) and the worst hold slack is +7.8 ps
-(capture, FF). The same database passed the release bars of the sign-off
-command (run ``release-1``). The open items and limitations that remain
-are listed below.
+(capture, FF). ``make signoff`` with the release bars on the same
+database and the final views (run ``release-2``, commit f1e68a1) passed
+the sign-off command, every project check and the timing-model check, and
+the pending list is empty. The open items and limitations that remain are
+listed below.
 
 - The Liberty models pass the project's check against flat timing at SS,
   TT and FF (run ``model-7``, 2,831 arcs a corner, worst difference
@@ -681,9 +683,9 @@ are listed below.
   4,191 arcs a corner, worst difference 1.84 ps). The check measures two
   loads and zero input slew, so other loads rest on the seven-point
   tables. A top that reads the models without the minimum
-  models is optimistic for hold (section 1.3). The release run
-  ``release-1`` was made with the earlier models, and the new ones passed
-  the sign-off command's rebuilt check alone (run ``rebuilt-7``).
+  models is optimistic for hold (section 1.3). ``make signoff`` with the
+  release bars (run ``release-2``) compared the committed models with those
+  built from the final database and passed.
 
 - Run ``eco-4`` passed no LVS, because its GDS lacked seven M2 shapes of
   the database. Run ``eco-5`` applied the same swaps to a fresh copy of the
@@ -693,7 +695,8 @@ are listed below.
   high-fanout nets on M2 and M3. The proposed correction of the M2 and M3
   resistances is not applied in the flow, so a rerun of the flow still
   needs the ECO to close setup at SS (Run grt-route-split: Global-Route
-  Estimate Split, section 4).
+  Estimate Split, section 4). A trial flow run with it did not reach a
+  sign-off (Run full-3: Layer Resistance in the Estimate).
 - The views have the limits of section 1.3. The Liberty models cover the
   functional mode only and carry no OCV derate, the three SPEF files are
   one extraction, the SDCs can only be read with the block netlist, and

@@ -648,4 +648,9 @@ the sign-off run, as run ``model-5``, and failed on 1,307 to 1,334
 clock-to-output arcs a corner. The models were then rebuilt from the same
 database with flat-timed clock-to-output tables and minimum models, and
 run ``model-7`` passed at SS, TT and FF (worst difference +0.32 ps), with
-its self-test failing all three broken views.
+its self-test failing all three broken views. Run ``release-2``
+(``make signoff`` with the release bars, commit f1e68a1) ran every check
+of sections 3 to 5 again on the same database with the results above, the
+timing-model check with the clock-to-output arcs at 10 and 40 fF (4,191
+arcs a corner, worst difference 1.84 ps), and every self-test failed its
+broken input.

@@ -27,6 +27,7 @@ eco-2             ECO route, stopped  n/a       n/a        n/a       n/a        
 eco-3             GDS (ECO)           +19.25    0.0        n/a       n/a           n/a    11,203      eco
 eco-4             GDS (ECO)           +19.25    0.0        n/a       n/a           n/a    11,203      eco
 eco-5             GDS (ECO)           +19.25    0.0        +7.8      n/a           0      11,203      eco
+full-3            routing, killed     -3.5      -9.6       n/a       0             n/a    11,224      full-3
 ================  ==================  ========  =========  ========  ============  =====  ==========  ============
 
 For ``synth-ift`` the area is Yosys's cell area at IFT_ENTRIES 48. For
@@ -42,7 +43,10 @@ runs start from the routed database of ``full-2`` and change no placement
 or routing, so their area is that of ``full-2``. Their slack is the flow's
 final report of the variant ``eco``, the hold of ``eco-5`` is the worst of
 sign-off run ``eco-5``, and its DRC count is the router's of ``full-2``, on
-wires that the ECO left as they were.
+wires that the ECO left as they were. For ``full-3`` the slack is the flow's
+report after global routing with the raised M2 and M3 resistances and the
+area is that after global routing, because its detailed routing was killed
+before it ended.
 
 2 Sign-off runs
 ===============
@@ -98,6 +102,12 @@ drc-seed2       drc on the GDS of ``eco-5``, ``--seed 2``       pass, 0 judged m
                                                                 distinct windows in the three draws
 release-1       every group with ``--release``, on the final    SIGNOFF PASS: 30 groups pass, the record check
                 database                                        included
+release-2       ``make signoff`` on commit f1e68a1 with         SIGNOFF PASS: 30 groups pass, rebuilt (7 of 7)
+                ``SIGNOFF_FLAGS=--release``: every group with   and record (22 of 22) included, every figure as
+                the release bars on the final database and the  in ``eco-5``; own checks, timing-model check
+                views of run ``views-r2``, beside the own       (4,191 arcs a corner) and self-tests pass;
+                checks, the timing-model check and the          38 min
+                self-tests
 ==============  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by
@@ -136,6 +146,9 @@ model-7             ``make views`` and ``make views-check`` on the database of
                     (record ``eco``, section 3.2, ``runs/reports/model-7.txt``)
 rebuilt-7           ``signoff run --only rebuilt`` on the views of ``model-7``:
                     7 of 7 committed views equal the built ones
+views-r2            ``make views`` on commit f1e68a1 from the database of run
+                    ``eco-5``, on three CPUs: built in 835 s, the LEF and the six
+                    Liberty files identical to those committed from ``model-7``
 model-8             ``make views-check`` on the views of ``model-7`` with the
                     clock-to-output arcs timed at 10 and 40 fF: 4,191 of 4,191
                     arcs a corner pass, worst difference 1.84 ps at 40 fF

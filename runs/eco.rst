@@ -237,3 +237,23 @@ ps at TT and 1.79 ps at FF, all on ``w_rsp_data[13]`` at 40 fF, where the
 linear interpolation between the two table points lies above the flat
 arrival. The self-test failed all three broken views again
 (``runs/reports/model-8.txt``).
+
+3.3 Release with the final views
+--------------------------------
+
+``make views`` on commit f1e68a1 (run ``views-r2``, three CPUs, 835 s)
+built the views of the same database again, and the LEF and the six
+Liberty files came out identical to those committed from run ``model-7``.
+``make signoff NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3
+SIGNOFF_FLAGS=--release`` then ran on the same commit (run ``release-2``,
+folder ``build/signoff/release-2``). It found every flow stage and the ECO
+unchanged by their content stamps, kept the views, wrote the chain
+definitions again, and ran the sign-off command with the release bars on
+twelve threads beside the own checks, the timing-model check and the
+self-tests on three. It ended with exit 0 after 38 minutes. The sign-off
+command gave SIGNOFF PASS with 30 groups passing, rebuilt (7 of 7) and
+record (22 of 22) among them, and frozen, antenna, levels and faults not
+applicable. Every figure of its report equals that of run ``eco-5``
+except the RTL simulation time. The own checks gave the same results as in
+run ``eco-5`` (section 3), and the timing-model check passed at SS, TT and FF with 4,191 arcs a
+corner and a worst difference of 1.84 ps (``runs/reports/signoff-release-2.txt``).

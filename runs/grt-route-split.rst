@@ -293,9 +293,11 @@ global routes of small nets are already longer than the routed ones.
 5 Not checked
 =============
 
-The proposal was timed on ``5_1_grt.odb`` only. A flow run with it was not
-made, so its effect on repair, area, hold and the other endpoints is not
-known. The estimate will be pessimistic on nets with few loads on M2 and M3,
+The proposal was timed on ``5_1_grt.odb`` only. A flow run with it, run
+``full-3``, repaired at global routing from -95.6 ps to +20.0 ps with 494
+cells resized and 87 buffers inserted, and was killed in detailed routing,
+so its effect after routing, on hold and on the other endpoints is not
+known (record ``full-3``). The estimate will be pessimistic on nets with few loads on M2 and M3,
 and repair will size up more of them. The split covers the 20 worst
 endpoints of the clk group at SS in the functional mode. The fast corner,
 the test modes and hold were not split. The Elmore figures of section 3.1

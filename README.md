@@ -22,14 +22,15 @@ it with the congestion map and the layout without the power grid.
 
 The whole `signoff run` on the final database gave **SIGNOFF PASS** in all
 four modes at SS, TT and FF (run `eco-5`, 29 groups passed, the rest not
-applicable), and passed the release bars too (run `release-1`). The
-project's own checks pass on the ECO netlist and database. The check of
+applicable). `make signoff` with the release bars on commit f1e68a1 gave
+**SIGNOFF PASS** again on the same database, with the record check, and
+every own check, the timing-model check and each self-test passed (run
+`release-2`, 38 min), so the block is signed off by the project's rule,
+which asks for the sign-off pass and every own check. The check of
 the Liberty timing models against flat timing passes at SS, TT and FF
 since the models' clock-to-output arcs are timed flat and each corner has
-a minimum model for early paths (run `model-7`), and `signoff/pending` is
-empty. The new models were compared with the committed ones by the
-sign-off command's rebuilt check alone (run `rebuilt-7`), not by a whole
-release run. RTL freeze is declared at commit
+a minimum model for early paths (runs `model-7` and `model-8`), and
+`signoff/pending` is empty. RTL freeze is declared at commit
 2ebc0a5 and the outline is fixed at a die of 212.22 x 106.11 um (377 rows).
 
 The final database is the routed database of run `full-2` after the ECO
@@ -42,22 +43,29 @@ SI pin of the chain-0 head is closed by a setup-only false path from the
 scan inputs to the SI pins that they drive (`constraints/capture.sdc`),
 which the capture-mode netlist simulation `own-capture` proves.
 
-Run `eco-5` is `make signoff NUM_CORES=12 FLOW_CPUS=0-11` on this checkout.
-Every flow stage up to the routed database was found unchanged by its
-content stamp and taken from run `full-2`, which built it from a clean
-build folder with the same inputs, so the run made the ECO, the chain
-definitions, the views, the sign-off run and the own checks afresh.
+Runs `eco-5` and `release-2` are `make signoff NUM_CORES=12 FLOW_CPUS=0-11`
+(with `OWN_CPUS=12-14 OWN_JOBS=3`) on commits 0b6a310 and f1e68a1. Every
+flow stage up to the routed database was found unchanged by its content
+stamp and taken from run `full-2`, which built it from a clean build folder
+with the same inputs. Run `eco-5` made the ECO, the chain definitions, the
+views, the sign-off run and the own checks afresh. Run `release-2` found
+the ECO unchanged too, took the views that `make views` had built just
+before it from the same inputs (run `views-r2`, 835 s on three CPUs), and
+made the chain definitions, the sign-off run with `--release`, the own
+checks, the timing-model check and the self-tests afresh.
 
 ## Release 1.0
 
-Release 1.0 is the hand-off of this block to chip integration. Its figures
-come from runs `eco-5`, `release-1` and `model-7`. Run `eco-5` was made on
-commit 0b6a310, and run `release-1` on commit 5e4917f, which
-adds only the timing-model check. Run `model-7` rebuilt the Liberty
-models from the same database with flat-timed clock-to-output tables and
-minimum models, and the timing-model check passed on them. `signoff run --release` on the final
-database gave SIGNOFF PASS with 30 groups passing, the record check
-included, in 31 minutes (run `release-1`, `runs/reports/signoff-release-1.txt`).
+Release 1.0 is commit f1e68a1, the hand-off of this block to chip
+integration. All its figures come from runs on the final database of run
+`eco-5`: run `eco-5` itself (commit 0b6a310), runs `model-7` and `model-8`
+(the Liberty models and their check, commits 329c310 and f1e68a1), and run
+`release-2`, `make signoff` with the release bars on commit f1e68a1, which
+gave SIGNOFF PASS with 30 groups passing, the record check included
+(`runs/reports/signoff-release-2.txt`). The commits after f1e68a1 change
+only documents and run records. The earlier release run `release-1`
+(commit 5e4917f) passed with the models that the timing-model check
+failed.
 
 Closed:
 - Setup at SS in every mode, +19.2 ps against the +10 ps aim, and hold, +7.8
@@ -71,17 +79,19 @@ Closed:
   tester's chain definitions, built by `make views` (`views/` holds the
   LEF and Liberty, which sign-off compares with the built ones).
 - The timing models against flat timing: 2,831 arcs a corner within 0.32
-  ps at SS, 0.19 ps at TT and 0.16 ps at FF (run `model-7`). The models of
-  run `model-5` had failed on 1,307 to 1,334 clock-to-output arcs a corner.
+  ps at SS, 0.19 ps at TT and 0.16 ps at FF (run `model-7`), and 4,191
+  arcs a corner with the clock-to-output arcs also at 40 fF, within 1.84 ps
+  (runs `model-8` and `release-2`). The models of run `model-5` had failed
+  on 1,307 to 1,334 clock-to-output arcs a corner.
 
 Open:
-- Release run on the new models: run `release-1` compared the earlier
-  models. The new ones passed the rebuilt check alone (run `rebuilt-7`).
 - The global-route estimate is optimistic by up to 42 ps on buffered
   high-fanout nets on M2 and M3 (`runs/grt-route-split.rst`). The M2 and M3
-  resistances that correct it are proposed and checked on the global-route
-  database, but not applied, because applying them reruns the flow from the
-  floorplan and replaces the signed-off database. Until then the ECO stage
+  resistances that correct it are not in the flow. A trial flow run with
+  them from an empty build folder (run `full-3`, `runs/full-3.rst`)
+  repaired at global routing against the pessimistic estimate and was
+  killed in detailed routing by the out-of-memory killer when the release
+  run started beside it, so its routed timing is not known. Until the change is taken with a whole sign-off of its own, the ECO stage
   closes what the estimate hides.
 - The `test=reset` run keeps the flit layer's credit rule and sends none of
   the old beats, so old and new beats of one tag meet only in the run with
@@ -89,10 +99,11 @@ Open:
   section 5.1).
 
 To rebuild the release from a clean checkout, run `make signoff NUM_CORES=12
-FLOW_CPUS=0-11` (about 5 h 40 min, of which 3 h 52 min is the flow to the
-routed database as in run `full-2`), then `signoff run
-signoff/gauja_pfe.toml --release`. The flow repeats exactly only at the same
-thread count.
+FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3 SIGNOFF_FLAGS=--release` (about
+4 h 55 min: 3 h 52 min of flow to the routed database as in run `full-2`, 11
+min of ECO, about 14 min of views, and 38 min for the sign-off run beside
+the own checks, as in run `release-2`). The flow repeats exactly only at the
+same thread count.
 
 ## Targets and results
 
@@ -128,8 +139,8 @@ the corner and in the mode named, with extracted parasitics.
 | Routing, LVS | clean | clean | `eco-5` |
 | DRC | no rule beyond a stock block's | 0 judged markers on 49 windows in each of three draws, 110 distinct windows of 242 | `eco-5`, `drc-seed1`, `drc-seed2` |
 | Own checks on the final netlist | pass | chains, utilization, SLVT, scan, capture, four-state, MBIST (11 of 11 faults named) pass, and each self-test fails its broken input | `eco-5` |
-| Timing models against flat timing | within 5 ps or 2% | 2,831 of 2,831 arcs a corner pass, worst +0.32 ps (SS), +0.19 ps (TT), +0.16 ps (FF) | `model-7` |
-| Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups | `release-1` |
+| Timing models against flat timing | within 5 ps or 2% | 2,831 of 2,831 arcs a corner at 10 fF, worst +0.32 ps (SS), +0.19 ps (TT), +0.16 ps (FF); 4,191 of 4,191 with 40 fF too, worst 1.84 ps | `model-7`, `model-8`, `release-2` |
+| Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups, with the final models | `release-2` |
 
 ## Tools
 
@@ -144,7 +155,7 @@ checker (`apt-get install rumur`).
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 17 min |
-| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, the whole `signoff run`, the project's own checks, the timing models against flat timing, and their self-tests | about 5 h 40 min at `NUM_CORES=12 FLOW_CPUS=0-11`: 3 h 52 min of flow (run `full-2`, 2 h 49 min of it in detailed routing), 72 min for the ECO, views, sign-off run and own checks (run `eco-5`, with 33 min of sign-off), and about 15 min for the timing-model check, three corners side by side (run `model-7`) |
+| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | about 4 h 55 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3`: 3 h 52 min of flow (run `full-2`, 2 h 49 min of it in detailed routing), 11 min of ECO, about 14 min of views (run `views-r2`), and 38 min for the sign-off run beside the own checks (run `release-2`) |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
 | `make views-check` | each Liberty model and its minimum model against flat timing at its corner, clock-to-output at 10 and 40 fF, the corners side by side | 16 min on three CPUs (run `model-8`) |
