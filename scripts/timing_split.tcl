@@ -7,12 +7,14 @@ set view    $::env(TIMING_SPLIT_VIEW)
 set out     [file normalize $::env(TIMING_SPLIT_OUT)]
 set build   [file normalize $project/build]
 set base    $build/flow/results/asap7/gauja_pfe/base
-set signoff $build/signoff/full-2
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
+
+# The sign-off run whose libraries and SS extraction are read
+set signoff [file normalize [setting TIMING_SPLIT_SIGNOFF $build/signoff/full-2]]
 
 proc fail {message} {
     puts stderr "timing_split: $message"
@@ -355,7 +357,14 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set boxes {}
 foreach name $nets {
+    # The database escapes the brackets of a hierarchical name, such as
+    # g_slot[33] in u_tracker.g_slot[33].u_slot_gate.enable, but not those of
+    # a bus bit at the end, while the timer names both alike
     set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+    if {$net eq "NULL" && [regexp {^(.*)(\[[0-9]+\])$} $name -> stem bit]} {
+        set net [$block findNet "[string map {[ \\[ ] \\]} $stem]$bit"]
+    }
     if {$net eq "NULL"} { fail "net $name not in the database" }
     set xs {}
     set ys {}
