@@ -266,7 +266,8 @@ SIGNOFF_OUT ?= build/signoff/gauja_pfe
 SIGNOFF_JOBS ?= 8
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures
+# the main figures. The command refuses --record together with --release,
+# so a release run follows a record run as a run of its own.
 SIGNOFF_FLAGS ?=
 
 # The whole sign-off run on the final layout, every group, mode and corner

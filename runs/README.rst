@@ -28,6 +28,7 @@ eco-3             GDS (ECO)           +19.25    0.0        n/a       n/a        
 eco-4             GDS (ECO)           +19.25    0.0        n/a       n/a           n/a    11,203      eco
 eco-5             GDS (ECO)           +19.25    0.0        +7.8      n/a           0      11,203      eco
 full-3            routing, killed     -3.5      -9.6       n/a       0             n/a    11,224      full-3
+full-4            GDS (ECO)           +24.6     0.0        +0.04     0             0      11,224      full-4
 ================  ==================  ========  =========  ========  ============  =====  ==========  ============
 
 For ``synth-ift`` the area is Yosys's cell area at IFT_ENTRIES 48. For
@@ -46,7 +47,12 @@ sign-off run ``eco-5``, and its DRC count is the router's of ``full-2``, on
 wires that the ECO left as they were. For ``full-3`` the slack is the flow's
 report after global routing with the raised M2 and M3 resistances and the
 area is that after global routing, because its detailed routing was killed
-before it ended.
+before it ended. Run ``full-4`` routed the global-route database of
+``full-3`` on a branch and made its ECO. Its slack is the flow's final
+report of the variant ``eco`` (+13.0 ps before the ECO), its hold the
+worst of sign-off run ``full-4`` (SS, capture), its DRC count the
+router's, and its area the flow's after routing. It was not taken into
+the main line (record ``full-4``, section 5).
 
 2 Sign-off runs
 ===============
@@ -108,6 +114,10 @@ release-2       ``make signoff`` on commit f1e68a1 with         SIGNOFF PASS: 30
                 views of run ``views-r2``, beside the own       (4,191 arcs a corner) and self-tests pass;
                 checks, the timing-model check and the          38 min
                 self-tests
+full-4          every group, on the final database of run       SIGNOFF PASS: 29 groups pass. Setup +24.6 ps
+                ``full-4`` (branch ``full4``), ``--record``     (SS), hold +0.04 ps (SS, capture), +3.4 ps (FF,
+                into that branch's ``runs/signoff.csv``         capture); own checks, timing-model check and
+                                                                self-tests pass; 39 min. Not a release run
 ==============  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by
@@ -153,4 +163,8 @@ model-8             ``make views-check`` on the views of ``model-7`` with the
                     clock-to-output arcs timed at 10 and 40 fF: 4,191 of 4,191
                     arcs a corner pass, worst difference 1.84 ps at 40 fF
                     (record ``eco``, section 3.2, ``runs/reports/model-8.txt``)
+full-4-split        the global-route estimate of run ``full-4`` against its
+                    routed and extracted result on its 20 worst functional
+                    endpoints, with two variants of the M2 to M5 capacitances
+                    (record ``full-4``, section 3)
 ==================  ===============================================================

@@ -89,7 +89,7 @@ estimate to be pessimistic by 0.9 to 12.3 ps on the 20 worst endpoints
 with the same values, on the global-route database of ``full-2``, which
 this run did not test.
 
-The global-route database of this run stays in the build folder of the
-machine that made it and is not committed. To finish the trial, the two lines above go into ``flow/layer_rc.tcl`` and
-``make signoff`` runs from the floorplan stage, about 4 h 50 min at twelve
-threads, with no other large run beside detailed routing.
+The global-route database of this run was kept in the build folder and
+run ``full-4`` routed it to the end, with the two lines above in
+``flow/layer_rc.tcl`` (``runs/full-4.rst``). Its detailed routing repeated
+the passes of this run violation for violation, and pass 6 ended at 0.

@@ -295,9 +295,13 @@ global routes of small nets are already longer than the routed ones.
 
 The proposal was timed on ``5_1_grt.odb`` only. A flow run with it, run
 ``full-3``, repaired at global routing from -95.6 ps to +20.0 ps with 494
-cells resized and 87 buffers inserted, and was killed in detailed routing,
-so its effect after routing, on hold and on the other endpoints is not
-known (record ``full-3``). The estimate will be pessimistic on nets with few loads on M2 and M3,
+cells resized and 87 buffers inserted, and was killed in detailed routing.
+Run ``full-4`` routed the same global-route database: the routed design
+came out at +13.0 ps against -5.9 ps in ``full-2``, and the split of its
+own 20 worst endpoints, which the repair had changed, found the wire part
+pessimistic on all of them but 15 endpoints still optimistic by 2.1 to
+22.6 ps through the loads of short nets, which the M2 and M3
+capacitances of the rules cover (record ``full-4``, section 3). The estimate will be pessimistic on nets with few loads on M2 and M3,
 and repair will size up more of them. The split covers the 20 worst
 endpoints of the clk group at SS in the functional mode. The fast corner,
 the test modes and hold were not split. The Elmore figures of section 3.1

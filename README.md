@@ -63,7 +63,8 @@ integration. All its figures come from runs on the final database of run
 `release-2`, `make signoff` with the release bars on commit f1e68a1, which
 gave SIGNOFF PASS with 30 groups passing, the record check included
 (`runs/reports/signoff-release-2.txt`). The commits after f1e68a1 change
-only documents and run records. The earlier release run `release-1`
+only documents, run records, a comment in the Makefile and the analysis
+script `scripts/timing_split.tcl`, which no build step uses. The earlier release run `release-1`
 (commit 5e4917f) passed with the models that the timing-model check
 failed.
 
@@ -86,13 +87,18 @@ Closed:
 
 Open:
 - The global-route estimate is optimistic by up to 42 ps on buffered
-  high-fanout nets on M2 and M3 (`runs/grt-route-split.rst`). The M2 and M3
-  resistances that correct it are not in the flow. A trial flow run with
-  them from an empty build folder (run `full-3`, `runs/full-3.rst`)
-  repaired at global routing against the pessimistic estimate and was
-  killed in detailed routing by the out-of-memory killer when the release
-  run started beside it, so its routed timing is not known. Until the change is taken with a whole sign-off of its own, the ECO stage
-  closes what the estimate hides.
+  high-fanout nets on M2 and M3 (`runs/grt-route-split.rst`), and the flow
+  does not correct it yet. Run `full-4` (`runs/full-4.rst`, branch
+  `full4`) took the M2 and M3 resistances x1.6 through routing, the ECO
+  and a whole sign-off run: SIGNOFF PASS, routed setup +13.0 ps before
+  the ECO and +24.6 ps after it, and the wire part of the estimate
+  pessimistic on all 20 worst endpoints. Its estimate was still
+  optimistic on 15 of them, by up to 22.6 ps, through the loads of short
+  nets, which the M2 and M3 capacitances of the extraction rules cover in
+  a re-estimate. Its hold fell to +0.04 ps at SS and +3.4 ps at FF, on the
+  scan inputs into the chain heads, against +14.7 and +7.8 ps here, so it
+  was not taken. Until a flow change passes with hold no worse, the ECO
+  stage closes what the estimate hides.
 - The `test=reset` run keeps the flit layer's credit rule and sends none of
   the old beats, so old and new beats of one tag meet only in the run with
   `+flit_rule_off`, which is made by hand and must fail (Gauja-PFE Models,
