@@ -167,4 +167,7 @@ full-4-split        the global-route estimate of run ``full-4`` against its
                     routed and extracted result on its 20 worst functional
                     endpoints, with two variants of the M2 to M5 capacitances
                     (record ``full-4``, section 3)
+full-4-hold         the hold path from ``scan_in[7]`` to its chain head in the
+                    global-route estimates and extractions of runs ``full-2``,
+                    ``eco-5`` and ``full-4`` (record ``full-4``, section 4)
 ==================  ===============================================================

@@ -192,9 +192,40 @@ faster: the port's net, 113 um from the north-edge pin at x = 96.6 um to
 ``scan_in_buffer_7`` in the west zone, extracts at 11.05 fF against 15.51
 fF, so the port's edge takes 26.9 ps against 36.1 ps and the buffer 33.0
 ps against 37.2 ps. The buffer and the pin stand where they stood in
-``eco-5``, so the net was routed differently. Why the global router took
-another route, and whether the flow's hold repair at global routing saw
-this path below its 15 ps margin, was not traced. Under the flow's own
+``eco-5``.
+
+``scripts/hold_probe.tcl`` timed this path at SS in the capture mode on
+both global-route databases, with the sign-off run's libraries and the
+budgets from the propagated tree, as the split does for setup, and on
+both final databases with their sign-off extractions. Slack in ps:
+
+==========================================  ========  =======  ==============
+View                                        Port net  Slack    Port, buffer
+==========================================  ========  =======  ==============
+``full-2`` global route, main line's RC     20.20 fF  +27.9    52.6, 42.2
+``full-4`` global route, main line's RC     20.20 fF  +26.7    52.6, 42.2
+``full-4`` global route, M2, M3 R x1.6      20.20 fF  +52.6    71.8, 48.4
+``eco-5`` extracted                         15.51 fF  +14.7    36.1, 37.2
+``full-4`` extracted                        11.05 fF  +0.04    26.9, 33.0
+==========================================  ========  =======  ==============
+
+The main line's RC is ``flow/layer_rc.tcl`` without the change. Port and
+buffer are the delays in ps of the port's edge and of
+``scan_in_buffer_7``.
+
+The global route of the port's net is the same in both runs. With the
+raised resistances its wire delay grows by 19 ps in the estimate, and the
+path looks 26 ps safer, so the hold repair at global routing, with its 15
+ps margin, had no reason to touch it. With the platform's values it would
+not have touched it either (+26.7 ps), while the routed net came out at
+11.05 fF in ``full-4`` and 15.51 fF in ``eco-5``. The estimate is
+optimistic for hold on this long net in both runs, by 13 ps in ``full-2``
+and by 53 ps in ``full-4``, and the resistances of this run add about 26
+ps of that. Raising a resistance makes setup safer and hold less safe in
+the estimate, so a flow that raises it for setup needs its hold repair to
+see the platform's values or a margin that covers the difference. The
+probe's start, end and mode were chosen from the sign-off reports, and
+the other hold paths were not probed. Under the flow's own
 constraints, which leave ``scan_en`` free, the ECO's extracted timing
 also found -5.8 ps of hold at SS from ``scan_en`` to an SE pin behind an
 83-load buffer; sign-off holds ``scan_en`` constant in each mode, and the
@@ -218,7 +249,7 @@ change and the views of this run are on the branch ``full4`` (commits
 A next run would take variant A's M2 and M3 capacitances with the
 resistances of this run, and give the hold repair at global routing an
 estimate that is not optimistic for hold, for example by repairing hold
-with the platform's resistances, since raising a resistance makes an
-early path look slower. Both change the global-route stage, so such a run
+with the platform's resistances and a margin that covers the 13 ps that
+the estimate gave away on the scan input of ``eco-5`` (section 4). Both change the global-route stage, so such a run
 starts at global routing and takes about 4 h 10 min to the ECO at twelve
 threads.

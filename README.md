@@ -97,7 +97,9 @@ Open:
   nets, which the M2 and M3 capacitances of the extraction rules cover in
   a re-estimate. Its hold fell to +0.04 ps at SS and +3.4 ps at FF, on the
   scan inputs into the chain heads, against +14.7 and +7.8 ps here, so it
-  was not taken. Until a flow change passes with hold no worse, the ECO
+  was not taken: the raised resistances make a long net look 26 ps safer
+  for hold at global routing, where hold is repaired
+  (`scripts/hold_probe.tcl`). Until a flow change passes with hold no worse, the ECO
   stage closes what the estimate hides.
 - The `test=reset` run keeps the flit layer's credit rule and sends none of
   the old beats, so old and new beats of one tag meet only in the run with
