@@ -64,7 +64,8 @@ integration. All its figures come from runs on the final database of run
 gave SIGNOFF PASS with 30 groups passing, the record check included
 (`runs/reports/signoff-release-2.txt`). The commits after f1e68a1 change
 only documents, run records, a comment in the Makefile and the analysis
-script `scripts/timing_split.tcl`, which no build step uses. The earlier release run `release-1`
+scripts `scripts/timing_split.tcl` and `scripts/hold_probe.tcl`, which no
+build step uses. The earlier release run `release-1`
 (commit 5e4917f) passed with the models that the timing-model check
 failed.
 
