@@ -61,7 +61,7 @@ ECO                           design area 11,224 um2 (11,203); the ECO
 ==================  ========  ==================================================
 
 Detailed routing repeated the passes of run ``full-3`` violation for
-violation, which shows that the router repeats exactly at twelve threads.
+violation, as a fixed thread count should give.
 Run ``full-3`` had stood at 2 violations at 80% of pass 6 when it was
 killed, and pass 6 ended at 0.
 
