@@ -97,7 +97,7 @@ The second review worked six more cases through the plan, and each held for it. 
      - A return of a read issued before a reset arrives after e_active rises and is taken as data for a new read with the same tag.
      - high
      - The flit layer grants no request credit after e_active rises until every read issued before the reset has returned and been discarded.
-     - ``pfe_messages.m``; ``test=reset`` (the flit-layer model keeps the rule); ``test=reset`` with ``+flit_rule_off``, run by hand, fails on old data as it must
+     - ``pfe_messages.m``; ``test=reset`` (the flit-layer model keeps the rule); ``test=reset`` with ``+flit_rule_off``, made in CI by ``make bench-rule-off``, fails on old data as it must
    * - S3
      - 128 B reads at a 2 KB stride all need the same two sets, so a two-way landing store stalls lookup for a round trip.
      - high

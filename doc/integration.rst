@@ -721,10 +721,10 @@ listed below.
 - The proof that the scan inputs are unused in capture is a simulation
   without delays. It covers function and says nothing about timing.
 - The bench's reset test keeps the flit layer's credit rule, so a flit
-  layer that grants credits while old reads are out is seen only in a run
-  made by hand with ``+flit_rule_off``, which must fail (Gauja-PFE Models,
-  section 5.1). The top must verify its flit layer against the rule of
-  section 6.2.
+  layer that grants credits while old reads are out is seen only in the run
+  with ``+flit_rule_off``, which must fail and is made in every CI run
+  (Gauja-PFE Models, section 5.1, and Gauja-PFE Verification, section 9.1).
+  The top must verify its flit layer against the rule of section 6.2.
 - The bump sites and the M8 and M9 straps are tied to this outline and to
   a 50 um array. Another package array needs a new map, new straps and a
   new IR check.

@@ -332,8 +332,8 @@ The plusargs list for the run table is, in order: ``+test=workload``,
 ``+test=mbist_fault +sram_fault=u_tag_ram1`` and ``+test=tap``.
 
 The run ``+test=reset +flit_rule_off`` (section 3) is not in the table,
-because it must fail. It is run by hand, and its result is given in
-section 9.
+because it must fail. It is made in every CI run by ``make bench-rule-off``,
+which passes only when the run fails on old data (section 9.1).
 
 6 TAP tests
 ===========
@@ -552,7 +552,8 @@ misses its limit.
 Each check was made to fail once by a bad input planted in a scratch copy
 of the bench, one per run, with the message given. The copy is not kept.
 The bad input of the row "old return after reset" is the switch of
-section 3 instead, which stays in the bench.
+section 3 instead, which stays in the bench, and that run is repeated in
+every CI run (section 9.1).
 
 ========================  ============================  ===========  ========================
 Check                     Bad input                     Run          Message begins
@@ -651,6 +652,78 @@ lines after the queued ones. Both were applied again to scratch copies of
 the RTL and fail the new check in both random runs, and the mutation check
 of the sign-off command, which draws both again, sees them caught by it in
 the random run with seed 1.
+
+9.1 Old return after reset in CI
+--------------------------------
+
+``make bench-rule-off`` builds the bench with Verilator into
+``build/bench_rule_off`` from the top, files, defines and include folders of
+the bench entry of ``design.json``, with the macro models and the kit cell
+models of Gauja-PFE Project Checks, section 3.1. It runs the bench once with
+``+test=reset +flit_rule_off +period_ns=1.111`` and reads the log. The
+bench ends a failed run with exit code 0, so the failure is read from its
+``BENCH FAIL`` line. The target passes only when the run fails, by that line
+or by a non-zero exit, and the response data check has printed its message
+in the form below.
+
+::
+
+   BENCH FAIL: model: ID <id> address 0x<address> line <n> beat <n>: data 0x<data>, expected ...
+
+The target fails when the cell models or the build cannot be made, when the
+build takes over 600 s or the run over 180 s, when the run passes, and when
+it fails on another message. ``BENCH_RULE_OFF_ARGS`` replaces the plusargs
+before ``+period_ns``, and ``CI_CPUS`` sets the CPUs. The target is the last
+prerequisite of ``ci``, so under ``make -j2 ci`` it starts when a job slot
+comes free and runs on CI_CPUS beside the flow.
+
+The C++ of the bench is compiled without optimisation, which cuts the build
+from about four minutes to about one on three CPUs, 16 s of it for the cell
+models. The run that must fail ends in under a second at cycle 305 of the
+first reset round, on the message for ID 249 given in Gauja-PFE Models,
+section 5.1. A reset run that passes takes about 71 s in this build instead
+of 12 s. The whole CI has not been timed with the target.
+
+The target gave the results below with ``CI_CPUS=12-14``. The second row
+is the reset run without the switch, which the bench passes, so the target
+must fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 12 12
+
+   * - Command
+     - Result
+     - Build
+     - Run
+   * - ``make bench-rule-off``
+     - PASS
+     - 70.1 s
+     - 0.4 s
+   * - ``make bench-rule-off BENCH_RULE_OFF_ARGS=+test=reset``
+     - FAIL, the run did not fail
+     - 67.1 s
+     - 70.7 s
+   * - ``make bench-rule-off BENCH_RULE_OFF_ARGS=+test=no_such_test``
+     - FAIL, another message
+     - 66.7 s
+     - 0.0 s
+   * - ``make bench-rule-off BENCH_RULE_OFF_ARGS=+test=reset BENCH_RULE_OFF_TIMEOUT=5``
+     - FAIL, run time-out
+     - 70.8 s
+     - 5.0 s
+   * - ``make bench-rule-off BENCH_RULE_OFF_BUILD_TIMEOUT=5``
+     - FAIL, build time-out
+     - 5 s
+     - none
+
+The first two rows printed these lines, and make stopped with an error on
+the second.
+
+::
+
+   PASS bench-rule-off: +test=reset +flit_rule_off failed on old data as it must (build 70.1 s, run 0.4 s)
+   FAIL bench-rule-off: the run did not fail ("BENCH PASS", build 67.1 s, run 70.7 s)
 
 10 Not checked
 ==============
