@@ -63,9 +63,10 @@ integration. All its figures come from runs on the final database of run
 `release-2`, `make signoff` with the release bars on commit f1e68a1, which
 gave SIGNOFF PASS with 30 groups passing, the record check included
 (`runs/reports/signoff-release-2.txt`). The commits after f1e68a1 change
-only documents, run records, a comment in the Makefile and the analysis
+only documents, run records, a comment in the Makefile, the analysis
 scripts `scripts/timing_split.tcl` and `scripts/hold_probe.tcl`, which no
-build step uses. The earlier release run `release-1`
+build step uses, and the CI target `make bench-rule-off` with
+`scripts/bench_args.py`, which builds its own bench. The earlier release run `release-1`
 (commit 5e4917f) passed with the models that the timing-model check
 failed.
 
@@ -80,6 +81,11 @@ Closed:
   early paths, SPEF, the mode SDCs and the
   tester's chain definitions, built by `make views` (`views/` holds the
   LEF and Liberty, which sign-off compares with the built ones).
+- The `test=reset` run keeps the flit layer's credit rule and sends none of
+  the old beats, so old and new beats of one tag meet only in the run with
+  `+flit_rule_off`, which must fail (Gauja-PFE Models, section 5.1). `make
+  bench-rule-off` makes that run in CI and passes only when it fails on the
+  old data (Gauja-PFE Verification, section 9.1).
 - The timing models against flat timing: 2,831 arcs a corner within 0.32
   ps at SS, 0.19 ps at TT and 0.16 ps at FF (run `model-7`), and 4,191
   arcs a corner with the clock-to-output arcs also at 40 fF, within 1.84 ps
@@ -102,10 +108,6 @@ Open:
   for hold at global routing, where hold is repaired
   (`scripts/hold_probe.tcl`). Until a flow change passes with hold no worse, the ECO
   stage closes what the estimate hides.
-- The `test=reset` run keeps the flit layer's credit rule and sends none of
-  the old beats, so old and new beats of one tag meet only in the run with
-  `+flit_rule_off`, which is made by hand and must fail (Gauja-PFE Models,
-  section 5.1).
 
 To rebuild the release from a clean checkout, run `make signoff NUM_CORES=12
 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3 SIGNOFF_FLAGS=--release` (about
@@ -163,7 +165,7 @@ checker (`apt-get install rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 17 min |
+| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 17 min |
 | `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | about 4 h 55 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3`: 3 h 52 min of flow (run `full-2`, 2 h 49 min of it in detailed routing), 11 min of ECO, about 14 min of views (run `views-r2`), and 38 min for the sign-off run beside the own checks (run `release-2`) |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
