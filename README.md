@@ -93,21 +93,22 @@ Closed:
   on 1,307 to 1,334 clock-to-output arcs a corner.
 
 Open:
-- The global-route estimate is optimistic by up to 42 ps on buffered
-  high-fanout nets on M2 and M3 (`runs/grt-route-split.rst`), and the flow
-  does not correct it yet. Run `full-4` (`runs/full-4.rst`, branch
-  `full4`) took the M2 and M3 resistances x1.6 through routing, the ECO
-  and a whole sign-off run: SIGNOFF PASS, routed setup +13.0 ps before
-  the ECO and +24.6 ps after it, and the wire part of the estimate
-  pessimistic on all 20 worst endpoints. Its estimate was still
-  optimistic on 15 of them, by up to 22.6 ps, through the loads of short
-  nets, which the M2 and M3 capacitances of the extraction rules cover in
-  a re-estimate. Its hold fell to +0.04 ps at SS and +3.4 ps at FF, on the
-  scan inputs into the chain heads, against +14.7 and +7.8 ps here, so it
-  was not taken: the raised resistances make a long net look 26 ps safer
-  for hold at global routing, where hold is repaired
-  (`scripts/hold_probe.tcl`). Until a flow change passes with hold no worse, the ECO
-  stage closes what the estimate hides.
+- The global-route estimate of the main line's flow is optimistic by up
+  to 42 ps on buffered high-fanout nets on M2 and M3
+  (`runs/grt-route-split.rst`), and the ECO stage closes what it hides.
+  Run `full-5` (`runs/full-5.rst`, branch `full5`) fixes this in the flow.
+  The global-route stage estimates on its own layer values (the M2 and M3
+  resistances x1.6 of run `full-4` and the extraction rules' dense M2 and
+  M3 capacitances) and repairs hold once more at the fast corner on a
+  lower bound of the wire parasitics. Its estimate is pessimistic on all
+  20 worst register endpoints, by 13.9 to 41.4 ps. It routed to +45.5 ps
+  of setup at SS with no ECO swap, and sign-off run `full-5` gave SIGNOFF
+  PASS with hold +31.6 ps at SS and +9.7 ps at FF, against +14.7 and +7.8
+  ps here, and an SLVT share of 2.79%. Taking it into the main line
+  replaces the released database, views and figures, and needs the
+  documents renewed and a release run, which did not fit in the session
+  that made it. Run `full-4` (`runs/full-4.rst`, branch `full4`), with the
+  resistances alone, had lost hold on the scan inputs.
 
 To rebuild the release from a clean checkout, run `make signoff NUM_CORES=12
 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3 SIGNOFF_FLAGS=--release` (about
