@@ -126,6 +126,9 @@ full-5          every group, on the final database of run       SIGNOFF PASS: 29
                 ``full-5`` (branch ``full5``), ``--record``     (SS), hold +31.6 ps (SS), +9.7 ps (FF); own
                 into that branch's ``runs/signoff.csv``         checks, timing-model check and self-tests pass;
                                                                 34 min. Not a release run
+full-5-release  ``make signoff`` on commit d43bae8 of branch    SIGNOFF PASS: 30 groups pass, rebuilt (7 of 7)
+                ``full5``, with ``SIGNOFF_FLAGS=--release``     and record (22 of 22) included; own checks,
+                                                                timing-model check and self-tests pass; 38 min
 ==============  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by

@@ -277,6 +277,17 @@ SLVT share                      1.28%              1.31%              2.79%
 Verdict                         PASS               PASS               PASS
 ==============================  =================  =================  =================
 
+``make signoff NUM_CORES=12 FLOW_CPUS=0-11 SIGNOFF_JOBS=12
+SIGNOFF_OUT=build/signoff/full-5-release SIGNOFF_FLAGS=--release
+OWN_CPUS=12-14 OWN_JOBS=3`` followed on commit d43bae8 of the branch, which
+merges the main line into it (run ``full-5-release``, 38 min). It found
+every stage and the views unchanged by their stamps, and gave SIGNOFF
+PASS with 30 groups passing, the rebuilt check (7 of 7 committed views
+equal to the built ones) and the record check (22 of 22 figures against
+this run's ``runs/signoff.csv``) included
+(``runs/reports/signoff-full-5-release.txt``). The own checks, the
+timing-model check and the self-tests passed again.
+
 8 Outcome
 =========
 
@@ -289,7 +300,7 @@ ps. It costs 1.5 points of SLVT share and 0.08 mW at TT.
 The run is not yet the main line. Taking it in replaces the released
 database, views and figures of Release 1.0, so the README, the
 Integration notes and the Floorplan must give this run's figures and
-pictures, and a release run must follow. That did not fit in this
-session. The flow change, the views of this run and its
+pictures before the branch is merged. The release run on the branch has
+passed, and that work did not fit in this session. The flow change, the views of this run and its
 ``runs/signoff.csv`` are on the branch ``full5`` (commits 71b8447 and
 efe7358 and the commit that adds this record there).

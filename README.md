@@ -104,10 +104,10 @@ Open:
   20 worst register endpoints, by 13.9 to 41.4 ps. It routed to +45.5 ps
   of setup at SS with no ECO swap, and sign-off run `full-5` gave SIGNOFF
   PASS with hold +31.6 ps at SS and +9.7 ps at FF, against +14.7 and +7.8
-  ps here, and an SLVT share of 2.79%. Taking it into the main line
+  ps here, and an SLVT share of 2.79%. A release run on the branch
+  (`full-5-release`) passed with 30 groups. Taking it into the main line
   replaces the released database, views and figures, and needs the
-  documents renewed and a release run, which did not fit in the session
-  that made it. Run `full-4` (`runs/full-4.rst`, branch `full4`), with the
+  documents renewed, which did not fit in the session that made it. Run `full-4` (`runs/full-4.rst`, branch `full4`), with the
   resistances alone, had lost hold on the scan inputs.
 
 To rebuild the release from a clean checkout, run `make signoff NUM_CORES=12
