@@ -166,7 +166,7 @@ checker (`apt-get install rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 17 min |
+| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min (1,186 s in a trial of commit 2ccbfa0 on 15 CPUs) |
 | `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | about 4 h 55 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3`: 3 h 52 min of flow (run `full-2`, 2 h 49 min of it in detailed routing), 11 min of ECO, about 14 min of views (run `views-r2`), and 38 min for the sign-off run beside the own checks (run `release-2`) |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
