@@ -66,7 +66,7 @@ FLOORPLAN_INPUTS := flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/scan_swa
                     flow/pdn_check.tcl flow/layer_rc.tcl flow/clock_trace.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/clock_trace.tcl
 CTS_INPUTS       := flow/cts_macro_clocks.tcl flow/post_cts.tcl flow/tap_clock.tcl flow/tap_hold.tcl flow/report_timing.tcl
-ROUTE_INPUTS     :=
+ROUTE_INPUTS     := flow/grt_rc.tcl flow/hold_rc.tcl flow/grt_hold.tcl
 FINAL_INPUTS     :=
 
 .PHONY: FORCE
@@ -88,7 +88,7 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(call stamp,$(CTS_INPUTS),,$(STAMPS)/place.sha)
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	$(call stamp,$(ROUTE_INPUTS),,$(STAMPS)/cts.sha)
+	$(call stamp,$(ROUTE_INPUTS),$(GRT_HOLD_MARGIN),$(STAMPS)/cts.sha)
 
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call stamp,$(FINAL_INPUTS),,$(STAMPS)/route.sha)
@@ -144,9 +144,16 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done
 	$(ORFS_PLACE) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=4_timing STAGE_ODB=4_cts.odb TREE_BUILT=1
 	touch $@
 
+# Global routing estimates on the layer values of flow/grt_rc.tcl and then
+# repairs hold once more on the lower bound of flow/hold_rc.tcl
+# (flow/grt_hold.tcl). The hooks are given here rather than in
+# flow/config.mk, which is an input of synthesis.
+GRT_HOLD_MARGIN := 10
+
 $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done
 	$(ORFS_PLACE) clean_route
-	$(ORFS_PLACE) do-route
+	$(ORFS_PLACE) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_rc.tcl \
+	    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_hold.tcl GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN)
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done

@@ -14,8 +14,11 @@
 #       openroad -exit -no_init scripts/hold_probe.tcl
 #
 # HOLD_PROBE_SDC picks the mode (default constraints/capture.sdc),
-# HOLD_PROBE_SPEF the extraction of the final view, and HOLD_PROBE_RC a
-# layer parasitics file in place of flow/layer_rc.tcl for the grt view.
+# HOLD_PROBE_SPEF the extraction of the final view, and HOLD_PROBE_RC one
+# or more layer parasitics files, sourced in order, in place of
+# flow/layer_rc.tcl for the grt view (for example flow/layer_rc.tcl and
+# flow/grt_rc.tcl for the flow's estimate at global routing, and
+# flow/hold_rc.tcl after them for its lower bound).
 
 set project [pwd]
 
@@ -56,7 +59,7 @@ read_db [need_file [setting HOLD_PROBE_ODB ""]]
 switch $view {
     grt {
         if {![grt::have_routes]} { fail "the database holds no global routes" }
-        source [need_file [setting HOLD_PROBE_RC $project/flow/layer_rc.tcl]]
+        foreach file [setting HOLD_PROBE_RC $project/flow/layer_rc.tcl] { source [need_file $file] }
         estimate_parasitics -global_routing
     }
     final { read_spef [need_file [setting HOLD_PROBE_SPEF ""]] }
