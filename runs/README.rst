@@ -29,6 +29,7 @@ eco-4             GDS (ECO)           +19.25    0.0        n/a       n/a        
 eco-5             GDS (ECO)           +19.25    0.0        +7.8      n/a           0      11,203      eco
 full-3            routing, killed     -3.5      -9.6       n/a       0             n/a    11,224      full-3
 full-4            GDS (ECO)           +24.6     0.0        +0.04     0             0      11,224      full-4
+full-5            GDS (ECO)           +45.5     0.0        +9.7      0             0      11,236      full-5
 ================  ==================  ========  =========  ========  ============  =====  ==========  ============
 
 For ``synth-ift`` the area is Yosys's cell area at IFT_ENTRIES 48. For
@@ -52,7 +53,10 @@ before it ended. Run ``full-4`` routed the global-route database of
 report of the variant ``eco`` (+13.0 ps before the ECO), its hold the
 worst of sign-off run ``full-4`` (SS, capture), its DRC count the
 router's, and its area the flow's after routing. It was not taken into
-the main line (record ``full-4``, section 5).
+the main line (record ``full-4``, section 5). Run ``full-5`` estimates
+on the layer values of the global-route stage and repairs hold once more
+on a lower bound there (record ``full-5``). Its figures are given as for
+``full-4``, and it stands on the branch ``full5``.
 
 2 Sign-off runs
 ===============
@@ -118,6 +122,10 @@ full-4          every group, on the final database of run       SIGNOFF PASS: 29
                 ``full-4`` (branch ``full4``), ``--record``     (SS), hold +0.04 ps (SS, capture), +3.4 ps (FF,
                 into that branch's ``runs/signoff.csv``         capture); own checks, timing-model check and
                                                                 self-tests pass; 39 min. Not a release run
+full-5          every group, on the final database of run       SIGNOFF PASS: 29 groups pass. Setup +45.5 ps
+                ``full-5`` (branch ``full5``), ``--record``     (SS), hold +31.6 ps (SS), +9.7 ps (FF); own
+                into that branch's ``runs/signoff.csv``         checks, timing-model check and self-tests pass;
+                                                                34 min. Not a release run
 ==============  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by
@@ -170,4 +178,14 @@ full-4-split        the global-route estimate of run ``full-4`` against its
 full-4-hold         the hold path from ``scan_in[7]`` to its chain head in the
                     global-route estimates and extractions of runs ``full-2``,
                     ``eco-5`` and ``full-4`` (record ``full-4``, section 4)
+net-caps            each net's wire capacitance estimated at global routing
+                    against its extraction, on runs ``full-2``, ``full-4`` and
+                    ``full-5``, with the lower bound of ``flow/hold_rc.tcl``
+                    (record ``full-5``, sections 2 and 6)
+full-5-split        the global-route estimate of run ``full-5`` against its
+                    extracted result on the 20 worst endpoints between
+                    registers (record ``full-5``, section 5)
+full-5-hold         the hold path from ``scan_in[7]`` in the estimate, the lower
+                    bound and the extraction of run ``full-5`` (record
+                    ``full-5``, section 6)
 ==================  ===============================================================

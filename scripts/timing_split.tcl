@@ -253,8 +253,10 @@ if {$view eq "final"} {
 
 proc escaped {name} { string map {[ \\[ ] \\] * \\* ? \\?} $name }
 
+# Bus pins of the macros match only unescaped
 proc one_pin {name} {
     set pins [get_pins -quiet [escaped $name]]
+    if {[llength $pins] == 0} { set pins [get_pins -quiet $name] }
     if {[llength $pins] != 1} { fail "pin $name matches [llength $pins] pins" }
     return $pins
 }
@@ -274,6 +276,11 @@ if {$view eq "final"} {
     foreach end [find_timing_paths -path_delay max -group_path_count [expr {4 * $count}] -endpoint_path_count 1 -sort_by_slack] {
         if {[$end is_path_delay] || [$end target_clk] eq "NULL" || [get_name [$end target_clk]] ne "clk"} continue
         if {[get_name [get_property $end startpoint_clock]] ne "clk"} continue
+
+        # Paths from input ports and into macros have no register CLK pin to split at
+        if {[[get_property $end startpoint] is_top_level_port]} continue
+        set clock_pin [file dirname [get_full_name [$end pin]]]/CLK
+        if {[llength [get_pins -quiet [escaped $clock_pin]]] == 0 && [llength [get_pins -quiet $clock_pin]] == 0} continue
         lappend ends [get_full_name [$end pin]]
         if {[llength $ends] == $count} break
     }
