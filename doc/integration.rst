@@ -11,16 +11,18 @@ credit rules are in the Gauja-PFE Interface, the outline and grid in the
 Gauja-PFE Floorplan, and the TAP, memory test and chains in the Gauja-PFE
 Test Logic.
 
-The final database is the ECO variant of the routed flow run ``full-2``.
-The ECO swaps 192 LVT logic cells on late paths to their SLVT twins
-against the extracted parasitics and changes no placement, routing, flop
-or latch. Run ``eco-4`` wrote a GDS that lacked seven M2 shapes of its
-database, which its sign-off LVS found, so run ``eco-5`` applies the same
-swaps to a fresh copy of the routed database. The views in ``build/views``
-were built from the database of ``eco-5``. The Liberty models and minimum
-models committed are those of run ``model-7``, made from the same
-database. Figures
-in these notes name the run that made them.
+The final database is the ECO variant of the flow run ``full-5``. Its
+synthesis, floorplan, placement and clock tree are those of run
+``full-2``. The global-route stage estimates the wires with its own M2 and
+M3 values and repairs hold once more at the fast corner on a lower bound
+of the wire parasitics, and detailed routing and the final stage follow.
+The ECO stage swaps the LVT logic cells of every path under 15 ps at SS to
+their SLVT twins against the extracted parasitics. In run ``full-5`` it
+found no such path and swapped nothing. This database replaces that of run
+``eco-5``, which Release 1.0 carried. The views in ``build/views`` were
+built from the database of ``full-5``, and the LEF abstract, Liberty
+models and minimum models committed are those views (views of ``full-5``).
+Figures in these notes name the run that made them.
 
 1 Views
 =======
@@ -75,7 +77,8 @@ clock-to-output arcs. The models are made from the functional constraints
 with the driving cells left out, because the tool adds the delay of the
 clock port's driving cell to every arc and the top would count it again.
 The area of each model is the die outline, and its leakage is the block's
-total from the power report at that corner, as given below.
+total from the power report at that corner, as given below (views of
+``full-5``).
 
 The model command writes one table for each clock-to-output arc, from the
 latest path alone. Its tables also came out up to 28 ps late at 10 fF
@@ -99,9 +102,9 @@ model.
 ======  ===========  ===========
 Corner  Voltage (V)  Leakage (mW)
 ======  ===========  ===========
-SS      0.63         2.21
-TT      0.70         1.50
-FF      0.77         1.46
+SS      0.63         2.27
+TT      0.70         1.51
+FF      0.77         1.47
 ======  ===========  ===========
 
 The SPEF is extracted once from the final database with the kit's rules
@@ -118,8 +121,9 @@ Each SDC is the mode file of ``constraints/`` as the tool resolves it on
 the final netlist at the three corners. The port budgets count from the
 mean clock arrival at the block's registers, and the resolved file names a
 register clock pin near that mean as the reference pin of every input and
-output delay (for example ``u_tracker.slot_ptr0[1][5]$_DFFE_PP_/CLK`` for
-``clk`` in the functional and MBIST modes). The reference register differs
+output delay (for example
+``u_inflight.g_entry[9].line_stored[4]$_DFF_P_/CLK`` for ``clk`` in the
+functional and MBIST modes of ``full-5``). The reference register differs
 by mode.
 
 1.3 Limits of the views
@@ -134,8 +138,8 @@ The views have the limits listed below.
   late derate to the block's arcs.
 - A top that reads only ``gauja_pfe_CORNER.lib`` times its early paths with
   the latest clock-to-output arrivals, which is optimistic for hold by up
-  to 19.3 ps at SS and 10.0 ps at FF (at 11.52 fF, run ``model-7``). The
-  minimum model must be read beside it.
+  to 19.4 ps at SS and 9.9 ps at FF (at 11.52 fF, views of ``full-5``).
+  The minimum model must be read beside it.
 - The clock-to-output tables are timed at zero slew on the clock port and
   are indexed by load alone.
 - The three SPEF files are one extraction. The block was signed off with it
@@ -263,19 +267,19 @@ hold on both clocks, with an early derate of 0.95 and a late derate of 1.05
 
 The Liberty models carry the earliest and latest clock arrival from each
 clock pin to the block's clock sinks as its clock tree path. The rising
-edge figures are given below for each corner (views of ``eco-5``).
+edge figures are given below for each corner (views of ``full-5``).
 
 ======  ==============  ==============  ==============  ==============
 Corner  ``clk`` min     ``clk`` max     ``tck`` min     ``tck`` max
 ======  ==============  ==============  ==============  ==============
-SS      166.7 ps        295.5 ps        129.9 ps        141.3 ps
-TT      126.4 ps        224.3 ps        97.6 ps         106.3 ps
-FF      103.2 ps        185.9 ps        79.2 ps         86.5 ps
+SS      167.0 ps        296.7 ps        129.7 ps        141.1 ps
+TT      126.7 ps        225.2 ps        97.3 ps         106.1 ps
+FF      103.5 ps        186.6 ps        79.0 ps         86.2 ps
 ======  ==============  ==============  ==============  ==============
 
 The spread of ``clk`` includes the register files, which are clocked
 ahead of the registers that write them to ease their hold requirement. The
-pin capacitance of ``clk`` is 10.9 fF at SS and 11.4 fF at FF.
+pin capacitance of ``clk`` is 11.1 fF at SS and 11.5 fF at FF.
 
 3.3 Port skew and clock slew
 ----------------------------
@@ -283,19 +287,19 @@ pin capacitance of ``clk`` is 10.9 fF at SS and 11.4 fF at FF.
 The sign-off clocks check measures the mean clock arrival at the registers
 and the skew of the port registers from that mean. Its figures for
 both clocks in the functional mode are given below (sign-off run
-``eco-5``).
+``full-5``).
 
 ======  ==============  ==============  ==============  ==============
 Corner  ``clk`` mean    ``clk`` port    ``tck`` mean    ``tck`` port
         arrival         skew            arrival         skew
 ======  ==============  ==============  ==============  ==============
-SS      278.4 ps        22.9 ps         153.4 ps        14.0 ps
-TT      205.4 ps        16.3 ps         113.2 ps        5.8 ps
-FF      164.1 ps        13.5 ps         90.4 ps         2.5 ps
+SS      278.8 ps        23.8 ps         153.5 ps        14.2 ps
+TT      205.7 ps        16.8 ps         113.2 ps        6.0 ps
+FF      164.2 ps        13.8 ps         90.3 ps         2.7 ps
 ======  ==============  ==============  ==============  ==============
 
 The skew limits are 55.6 ps for ``clk`` (5% of its period) and 1 ns for
-``tck``. The worst slew at a register clock pin is 51.0 ps at TT,
+``tck``. The worst slew at a register clock pin is 52.0 ps at TT,
 against a limit of 60 ps.
 
 3.4 Balancing at the top
@@ -350,24 +354,25 @@ period inside the block after the ``tck`` budget. The tester must hold
 ---------------
 
 The worst hold slack of each mode at the FF corner is given below
-(sign-off run ``eco-5``).
+(sign-off run ``full-5``).
 
 =======  ====================  ====================
 Mode     Scan input path       Between registers
 =======  ====================  ====================
-func     +9.1 ps               +10.1 ps
-mbist    +9.1 ps               +10.1 ps
-shift    +9.1 ps               +10.1 ps
-capture  +7.8 ps               +10.1 ps
+func     +17.5 ps              +9.7 ps
+mbist    +17.5 ps              +9.7 ps
+shift    +18.9 ps              +9.7 ps
+capture  +18.6 ps              +9.7 ps
 =======  ====================  ====================
 
-The worst path of every mode runs from ``scan_in[1]`` through its port
-buffer to the SI pin of ``u_ingress.skid_pkt[60]``, a short path that the
-sign-off timing checks with no delay outside the block. The worst path
-between registers
-runs from ``u_east.land_data[31]`` to the register file
-``u_pbuf.u_data_ram0``, whose timing view is typical only. In the
-functional mode the worst hold is +14.7 ps at SS and +12.5 ps at TT.
+The worst path of every mode runs from ``u_east.land_data[105]`` to the
+register file ``u_pbuf.u_data_ram1``, whose timing view is typical only.
+The worst scan input path runs from ``scan_in[2]`` to the SI pin of
+``u_ingress.skid_pkt[25]``, a short path that the sign-off timing checks
+with no delay outside the block. Of the other input ports, the least hold
+is +10.1 ps, from ``w_req_pkt[74]`` to ``u_ingress.skid_pkt[74]`` in the
+functional and MBIST modes. In the functional mode the worst hold is
++31.6 ps at SS and +18.6 ps at TT.
 
 4.3 Cost of flat timing
 -----------------------
@@ -376,12 +381,12 @@ On this kit, hold inside a block has been seen 4 to 6 ps worse in flat
 timing at the top than in the block alone, so the block must keep at
 least that margin at FF.
 
-Against the block's worst hold of +7.8 ps (capture, FF), a flat top
-would keep +1.8 ps to +3.8 ps on the scan input paths and +4.1 ps to
-+6.1 ps between registers. The scan input paths have no delay outside
-the block in the sign-off timing, so at the top their hold also depends on
-the path from the tester pins. The top must time the flat netlist at FF
-in every mode with the block's own constraints.
+Against the block's worst hold of +9.7 ps (between registers, FF, every
+mode), a flat top would keep +3.7 ps to +5.7 ps between registers and
++11.5 ps to +13.5 ps on the scan input paths. The scan input paths have
+no delay outside the block in the sign-off timing, so at the top their
+hold also depends on the path from the tester pins. The top must time the
+flat netlist at FF in every mode with the block's own constraints.
 
 5 Power
 =======
@@ -396,22 +401,22 @@ and 4 KB strided streams at a round trip of twice the in-flight count,
 then 128 B reads at a 2 KB stride, at one response beat per cycle and one
 64 B read every two cycles. Each register file is counted at 2.0 mW, as
 if it read and wrote in every cycle, because the kit gives no figure. The
-power of one copy is given below by group (sign-off run ``eco-5``).
+power of one copy is given below by group (sign-off run ``full-5``).
 
 =========================  ===========
 Group                      Power (mW)
 =========================  ===========
-Clock                      6.35
+Clock                      6.36
 Sequential                 5.80
-Combinational              4.77
+Combinational              4.85
 Register files             24.26
-Total                      41.19
+Total                      41.27
 =========================  ===========
 
 The register-file group holds the fixed 22.0 mW of the 11 register files.
-Apart from that fixed figure, the total splits into 11.05 mW internal,
-6.63 mW switching and 1.51 mW leakage. The workload lasts 10,982 ns and
-uses 452.4 nJ. The activity comes from a simulation without cell delays,
+Apart from that fixed figure, the total splits into 11.10 mW internal,
+6.64 mW switching and 1.52 mW leakage. The workload lasts 10,982 ns and
+uses 453.2 nJ. The activity comes from a simulation without cell delays,
 so glitch power is left out.
 
 5.2 Bump map
@@ -449,12 +454,12 @@ redone and the IR check run again.
 
 Each copy draws its power from VDD at 0.70 V (TT) through four VDD bumps
 and returns it through four VSS bumps. The mean current per bump is
-therefore 41.19 mW / 0.70 V / 4 = 14.7 mA, of a total of 58.8 mA
-per copy. The VDD bump at (181.11, 78.06) um lands on three straps and the
-others on two, so the bumps do not share the current evenly, and the
-sign-off check gives no figure per bump. Eight copies draw 8 x 58.8 mA =
-471 mA through 32 VDD bumps, and 588 mA at 1.25 times the workload
-power that the drop budget assumes (18.4 mA per bump).
+therefore 41.27 mW / 0.70 V / 4 = 14.7 mA, of a total of 59.0 mA per copy
+(sign-off run ``full-5``). The VDD bump at (181.11, 78.06) um lands on
+three straps and the others on two, so the bumps do not share the current
+evenly, and the sign-off check gives no figure per bump. Eight copies draw
+8 x 59.0 mA = 472 mA through 32 VDD bumps, and 590 mA at 1.25 times the
+workload power that the drop budget assumes (18.4 mA per bump).
 
 5.4 Supply drop
 ---------------
@@ -464,12 +469,12 @@ workload power. Static drop is linear in current, so the block's limit is
 2.4% at the workload power. The sign-off IR check is static and holds the
 bump points at ideal supplies, so its figure covers the block's own grid
 from the M9 straps to the cells. The share that the block uses and what
-is left for the top are given below (sign-off run ``eco-5``).
+is left for the top are given below (sign-off run ``full-5``).
 
 ====  ================  ================  ================  ================
 Rail  At the workload    At 1.25 x power   Budget            Left for the top
 ====  ================  ================  ================  ================
-VDD   1.75% (12.3 mV)   2.19% (15.3 mV)   3% (21.0 mV)      0.81% (5.7 mV)
+VDD   1.76% (12.3 mV)   2.20% (15.4 mV)   3% (21.0 mV)      0.80% (5.6 mV)
 VSS   1.83% (12.8 mV)   2.29% (16.0 mV)   3% (21.0 mV)      0.71% (5.0 mV)
 ====  ================  ================  ================  ================
 
@@ -562,14 +567,17 @@ throughout. A test requested while the block carries traffic starts only
 once the block is idle, and waits as long as the host holds
 ``w_rsp_ready`` low (Gauja-PFE Interface, section 5.5). The test takes
 1,284 ``clk`` cycles of march and drain. The figures of a whole test are
-given below, in ``clk`` cycles of 1.111 ns with ``tck`` at 50 MHz (Run
-full-2: Cell Count and MBIST Figures, section 2).
+given below, in ``clk`` cycles of 1.111 ns with ``tck`` at 50 MHz. The
+first is the testbench figure on the RTL and the second is the project's
+own MBIST check on the final netlist, both from sign-off run ``full-5``.
+The two measures are explained in Run full-2: Cell Count and MBIST
+Figures, section 2.
 
 ======================================================  ===========  =============
 Measure                                                 clk cycles   Run
 ======================================================  ===========  =============
-Update-DR with MBIST_START = 1 to the ports reopened    1,311        ``eco-5``
-Request set to the end of the first MBIST_STATUS scan   2,070        ``eco-5``
+Update-DR with MBIST_START = 1 to the ports reopened    1,311        ``full-5``
+Request set to the end of the first MBIST_STATUS scan   2,070        ``full-5``
 that reads busy 0, polling back to back
 ======================================================  ===========  =============
 
@@ -586,8 +594,9 @@ busy by 18 cycles. A poll takes 21 ``tck`` cycles (378 ``clk`` cycles), and
 The block has 16 scan chains from ``scan_in[0]`` to ``scan_in[15]`` and
 ``scan_out[0]`` to ``scan_out[15]``, shifted at the ``clk`` period of the
 shift mode (10,000 ps, 100 MHz). The chains are given below, as the
-project's chain check finds them on the database of ``eco-5``. The ECO
-changed no flop or latch, and run ``full-2`` gave the same figures.
+project's chain check finds them on the final database of ``full-5``.
+Scan insertion precedes routing, and runs ``full-2`` and ``eco-5`` gave the
+same figures.
 
 =====================  ==================================================
 Item                   Value
@@ -665,38 +674,36 @@ following from the hand-off.
 8 Open items and limitations
 ============================
 
-Sign-off run ``eco-5`` on the final database ends in SIGNOFF PASS. Every
+Sign-off run ``full-5`` on the final database ends in SIGNOFF PASS. Every
 group passes or has nothing to judge, and the pending list held no row of
-the sign-off command's checks. The worst setup slack is +19.2 ps at SS
+the sign-off command's checks. The worst setup slack is +45.5 ps at SS
 (functional, MBIST and capture modes, into
-``u_stride.update_confidence[0]``) and the worst hold slack is +7.8 ps
-(capture, FF). ``make signoff`` with the release bars on the same
-database and the final views (run ``release-2``, commit f1e68a1) passed
-the sign-off command, every project check and the timing-model check, and
-the pending list is empty. The open items and limitations that remain are
-listed below.
+``u_tracker.fetch_pending_line[0]``) and the worst hold slack is +9.7 ps
+(every mode, FF, into ``u_pbuf.u_data_ram1``). ``make signoff`` with the
+release bars on the same database and the final views (run
+``full-5-release``, commit d43bae8, with the design inputs of the main
+line) passed the sign-off command, every project check and the
+timing-model check, and the pending list is empty. The open items and
+limitations that remain are listed below.
 
-- The Liberty models pass the project's check against flat timing at SS,
-  TT and FF (run ``model-7``, 2,831 arcs a corner, worst difference
-  0.32 ps), with the early paths timed through the minimum models, and
-  again with the clock-to-output arcs also at 40 fF (run ``model-8``,
-  4,191 arcs a corner, worst difference 1.84 ps). The check measures two
-  loads and zero input slew, so other loads rest on the seven-point
-  tables. A top that reads the models without the minimum
+- The Liberty models (views of ``full-5``) pass the project's check
+  against flat timing at SS, TT and FF, with the early paths timed through
+  the minimum models and the clock-to-output arcs also at 40 fF (sign-off
+  run ``full-5``, 4,191 arcs a corner, worst difference 1.84 ps). The check
+  measures two loads and zero input slew, so other loads rest on the
+  seven-point tables. A top that reads the models without the minimum
   models is optimistic for hold (section 1.3). ``make signoff`` with the
-  release bars (run ``release-2``) compared the committed models with those
-  built from the final database and passed.
-
-- Run ``eco-4`` passed no LVS, because its GDS lacked seven M2 shapes of
-  the database. Run ``eco-5`` applied the same swaps to a fresh copy of the
-  routed database and is the final database.
-- The global-route estimate of the flow is optimistic by 16 to 42 ps on
-  the 20 worst functional endpoints, from the routed trees of buffered
-  high-fanout nets on M2 and M3. The proposed correction of the M2 and M3
-  resistances is not applied in the flow, so a rerun of the flow still
-  needs the ECO to close setup at SS (Run grt-route-split: Global-Route
-  Estimate Split, section 4). A trial flow run with it did not reach a
-  sign-off (Run full-3: Layer Resistance in the Estimate).
+  release bars (run ``full-5-release``) compared the committed views with
+  those built from the final database and found all 7 equal.
+- The ECO stage stays in the flow ahead of ``make signoff``. In run
+  ``full-5`` it found no path under its 15 ps margin and swapped nothing.
+- The global-route stage estimates with its own M2 and M3 values, and in
+  the flow of run ``full-5`` the estimate is pessimistic on all 20 worst
+  register endpoints, by 13.9 to 41.4 ps, so setup closes at SS without
+  the ECO (Run full-5: Global-Route Estimate and Hold on a Lower Bound,
+  section 5). The repair at global routing therefore resized 1,464 cells,
+  1,265 of them to SLVT. A smaller capacitance step would give some of
+  that margin back and was not tried.
 - The views have the limits of section 1.3. The Liberty models cover the
   functional mode only and carry no OCV derate, the three SPEF files are
   one extraction, the SDCs can only be read with the block netlist, and
@@ -706,18 +713,19 @@ listed below.
   the supply drop are estimates.
 - Power is taken at TT from activity without cell delays, and the supply
   drop is static. Dynamic drop has not been analysed.
-- The hold left after flat timing at the top is +1.8 to +3.8 ps on the
-  scan input paths (section 4.3).
+- The hold left after flat timing at the top is +3.7 to +5.7 ps between
+  registers, on paths into a register file with typical timing only
+  (section 4.3).
 - The kit has no LVS deck. The sign-off LVS traced the metal and vias of
   the GDS to the cells' pins and extracted no device, and it took the
-  register files as black boxes with their LEF pins. The DRC deck ran on
-  49 of the die's 242 windows, and 44,225 markers in 16 rules that stock
-  blocks also break were not judged.
+  register files as black boxes with their LEF pins. The DRC deck of
+  sign-off run ``full-5`` ran on 49 of the die's 242 windows, and 44,312
+  markers in 16 rules that stock blocks also break were not judged.
 - No ATPG patterns exist, so the scan fault coverage is not known
   (section 7.6).
 - The scan shift, capture and memory test figures of section 7 were
-  taken on the final netlist of run ``eco-5``. The ECO changed no flop or
-  latch, and run ``full-2`` gave the same figures.
+  taken on the final netlist of run ``full-5``. Runs ``full-2`` and
+  ``eco-5`` gave the same figures.
 - The proof that the scan inputs are unused in capture is a simulation
   without delays. It covers function and says nothing about timing.
 - The bench's reset test keeps the flit layer's credit rule, so a flit

@@ -622,17 +622,19 @@ self-tests             The self-tests of own-scan (first case), xstate,
 8 Status
 ========
 
-Run ``eco-5`` (``make signoff`` on the ECO database) passed every own
-check of sections 3 and 4 and every view check of section 5.1, and each of
-their self-tests failed its broken input. The results are given below.
+Run ``full-5`` (``make signoff`` on the final database of that flow run,
+whose ECO stage swapped no cell) passed every own check of sections 3 and
+4 and every view check of section 5.1, and each of their self-tests failed
+its broken input. The results below are those of the release run
+``full-5-release`` on the same database, which repeated them.
 
 ============  ===================================================================
-Check         Result in run ``eco-5``
+Check         Result in runs ``full-5`` and ``full-5-release``
 ============  ===================================================================
 chains        16 chains of 605 to 606 flops, 816 lockup latches, both chain
               files match the database
-utilization   52.94%
-slvt          1.28% of 56,198 cells
+utilization   53.09%
+slvt          2.79% of 56,397 cells
 scan          16 of 16 chains shift the flush and shift patterns
 capture       chains and scan outputs equal with the scan inputs toggling
               (119 changes with scan_en at 0) and held at 0
@@ -643,14 +645,16 @@ views         netlists, LEF, Liberty at three corners and four SDCs pass, and
               the nine broken cases fail
 ============  ===================================================================
 
-The timing models against flat timing (section 5.2) were checked after
-the sign-off run, as run ``model-5``, and failed on 1,307 to 1,334
-clock-to-output arcs a corner. The models were then rebuilt from the same
-database with flat-timed clock-to-output tables and minimum models, and
-run ``model-7`` passed at SS, TT and FF (worst difference +0.32 ps), with
-its self-test failing all three broken views. Run ``release-2``
-(``make signoff`` with the release bars, commit f1e68a1) ran every check
-of sections 3 to 5 again on the same database with the results above, the
-timing-model check with the clock-to-output arcs at 10 and 40 fF (4,191
-arcs a corner, worst difference 1.84 ps), and every self-test failed its
-broken input.
+The timing models against flat timing (section 5.2) gave 4,191 arcs a
+corner at SS, TT and FF with the clock-to-output arcs at 10 and 40 fF,
+worst difference 1.84 ps, in both runs, and the self-test failed all three
+broken views.
+
+On the earlier final database (run ``eco-5``, the ECO of flow run
+``full-2``) the same checks passed with utilization 52.94% and an SLVT
+share of 1.28% of 56,198 cells. The models of that database were first
+checked as run ``model-5`` and failed on 1,307 to 1,334 clock-to-output
+arcs a corner. They were then rebuilt with flat-timed clock-to-output
+tables and minimum models, which passed as runs ``model-7`` (worst
+difference +0.32 ps) and ``model-8``, and release run ``release-2``
+(commit f1e68a1) repeated every check.

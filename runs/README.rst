@@ -56,7 +56,8 @@ router's, and its area the flow's after routing. It was not taken into
 the main line (record ``full-4``, section 5). Run ``full-5`` estimates
 on the layer values of the global-route stage and repairs hold once more
 on a lower bound there (record ``full-5``). Its figures are given as for
-``full-4``, and it stands on the branch ``full5``.
+``full-4``. It was made on the branch ``full5``, which was merged into the
+main line at commit 91dab3a, so its ECO database is the final database.
 
 2 Sign-off runs
 ===============
@@ -135,8 +136,9 @@ Excerpts of these reports are in ``runs/reports``, written by
 ``scripts/signoff_excerpt.py``.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` from run
-``eco-5`` and holds its main figures, against which the record check
-compares the next whole run.
+``full-5`` and holds its main figures, against which the record check
+compares the next whole run. It held those of run ``eco-5`` until the
+branch ``full5`` was merged.
 
 3 Analyses
 ==========

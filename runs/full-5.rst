@@ -297,10 +297,7 @@ SS is +45.5 ps without any ECO swap, and hold is better than on the
 released database in every mode and corner, +9.7 ps at FF against +7.8
 ps. It costs 1.5 points of SLVT share and 0.08 mW at TT.
 
-The run is not yet the main line. Taking it in replaces the released
-database, views and figures of Release 1.0, so the README, the
-Integration notes and the Floorplan must give this run's figures and
-pictures before the branch is merged. The release run on the branch has
-passed, and that work did not fit in this session. The flow change, the views of this run and its
-``runs/signoff.csv`` are on the branch ``full5`` (commits 71b8447 and
-efe7358 and the commit that adds this record there).
+The run was made on the branch ``full5`` (flow change 71b8447, views
+efe7358), and the branch was merged into the main line at commit 91dab3a,
+which is Release 1.1. The README, the Integration notes, the Floorplan and
+the Project checks give this run's figures and pictures from then on.
