@@ -720,7 +720,9 @@ limitations that remain are listed below.
   the GDS to the cells' pins and extracted no device, and it took the
   register files as black boxes with their LEF pins. The DRC deck of
   sign-off run ``full-5`` ran on 49 of the die's 242 windows, and 44,312
-  markers in 16 rules that stock blocks also break were not judged.
+  markers in 16 rules that stock blocks also break were not judged. Two
+  more draws of 49 windows (runs ``drc5-seed1`` and ``drc5-seed2``) found
+  no judged marker either, and the three covered 111 of the 242 windows.
 - No ATPG patterns exist, so the scan fault coverage is not known
   (section 7.6).
 - The scan shift, capture and memory test figures of section 7 were

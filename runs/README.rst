@@ -130,6 +130,9 @@ full-5          every group, on the final database of run       SIGNOFF PASS: 29
 full-5-release  ``make signoff`` on commit d43bae8 of branch    SIGNOFF PASS: 30 groups pass, rebuilt (7 of 7)
                 ``full5``, with ``SIGNOFF_FLAGS=--release``     and record (22 of 22) included; own checks,
                                                                 timing-model check and self-tests pass; 38 min
+drc5-seed1      drc on the GDS of ``full-5``, ``--seed 1``      pass, 0 judged markers on 49 windows
+drc5-seed2      drc on the GDS of ``full-5``, ``--seed 2``      pass, 0 judged markers on 49 windows; 111
+                                                                distinct windows in the three draws
 ==============  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by

@@ -288,6 +288,25 @@ this run's ``runs/signoff.csv``) included
 (``runs/reports/signoff-full-5-release.txt``). The own checks, the
 timing-model check and the self-tests passed again.
 
+7.1 DRC on more windows
+-----------------------
+
+The kit's deck runs on 49 of the die's 242 windows, drawn by a seed. Two
+more draws were run on the GDS of this run, each into its own folder, with
+``signoff run --only drc --seed 1`` and ``--seed 2`` (runs ``drc5-seed1``
+and ``drc5-seed2``, 35 and 38 min). No draw found a judged marker.
+``scripts/drc_windows.py`` read the windows of each draw from its window
+clips, and the three draws together covered 111 distinct windows, 46% of
+the die. The draws on the GDS of run ``eco-5`` had covered 110.
+
+===========  ====  =======  ==============  ========================
+Run          Seed  Windows  Judged markers  Markers of stock rules
+===========  ====  =======  ==============  ========================
+full-5       0     49       0               44,312 in 16 rules
+drc5-seed1   1     49       0               42,807 in 18 rules
+drc5-seed2   2     49       0               44,492 in 16 rules
+===========  ====  =======  ==============  ========================
+
 8 Outcome
 =========
 

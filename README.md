@@ -147,7 +147,7 @@ the corner and in the mode named, with extracted parasitics.
 | Static IR drop | <= 2.4% | VSS 1.83%, VDD 1.76% | `full-5` |
 | Power | reported | 41.3 mW at TT on the workload, macros at 2.0 mW each | `full-5` |
 | Routing, LVS | clean | clean | `full-5` |
-| DRC | no rule beyond a stock block's | 0 judged markers on 49 windows; three draws on the GDS of Release 1.0 covered 110 distinct windows of 242 | `full-5`; `eco-5`, `drc-seed1`, `drc-seed2` |
+| DRC | no rule beyond a stock block's | 0 judged markers on 49 windows in each of three draws, 111 distinct windows of 242 | `full-5`, `drc5-seed1`, `drc5-seed2` |
 | Own checks on the final netlist | pass | chains, utilization, SLVT, scan, capture, four-state, MBIST (11 of 11 faults named) pass, and each self-test fails its broken input | `full-5`, `full-5-release` |
 | Timing models against flat timing | within 5 ps or 2% | 4,191 of 4,191 arcs a corner at 10 and 40 fF, worst 1.84 ps (TT) | `full-5`, `full-5-release` |
 | Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups | `full-5-release` |
