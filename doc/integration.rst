@@ -683,7 +683,9 @@ the sign-off command's checks. The worst setup slack is +45.5 ps at SS
 release bars on the same database and the final views (run
 ``full-5-release``, commit d43bae8, with the design inputs of the main
 line) passed the sign-off command, every project check and the
-timing-model check, and the pending list is empty. The open items and
+timing-model check, and so did the same command on commit 91dab3a
+(Release 1.1) from an empty build folder (run ``full-6-release``). The
+pending list is empty. The open items and
 limitations that remain are listed below.
 
 - The Liberty models (views of ``full-5``) pass the project's check

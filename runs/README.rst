@@ -30,6 +30,7 @@ eco-5             GDS (ECO)           +19.25    0.0        +7.8      n/a        
 full-3            routing, killed     -3.5      -9.6       n/a       0             n/a    11,224      full-3
 full-4            GDS (ECO)           +24.6     0.0        +0.04     0             0      11,224      full-4
 full-5            GDS (ECO)           +45.5     0.0        +9.7      0             0      11,236      full-5
+full-6            GDS (ECO)           +45.5     0.0        +9.7      0             0      11,236      full-6
 ================  ==================  ========  =========  ========  ============  =====  ==========  ============
 
 For ``synth-ift`` the area is Yosys's cell area at IFT_ENTRIES 48. For
@@ -57,7 +58,9 @@ the main line (record ``full-4``, section 5). Run ``full-5`` estimates
 on the layer values of the global-route stage and repairs hold once more
 on a lower bound there (record ``full-5``). Its figures are given as for
 ``full-4``. It was made on the branch ``full5``, which was merged into the
-main line at commit 91dab3a, so its ECO database is the final database.
+main line at commit 91dab3a, so its ECO database is the final database. Run
+``full-6`` rebuilt it from an empty build folder on commit 91dab3a with
+the same result (record ``full-6``).
 
 2 Sign-off runs
 ===============
@@ -130,6 +133,10 @@ full-5          every group, on the final database of run       SIGNOFF PASS: 29
 full-5-release  ``make signoff`` on commit d43bae8 of branch    SIGNOFF PASS: 30 groups pass, rebuilt (7 of 7)
                 ``full5``, with ``SIGNOFF_FLAGS=--release``     and record (22 of 22) included; own checks,
                                                                 timing-model check and self-tests pass; 38 min
+full-6-release  ``make signoff`` on commit 91dab3a with         SIGNOFF PASS: 30 groups pass, rebuilt (7 of 7)
+                ``SIGNOFF_FLAGS=--release`` in a checkout with  and record (22 of 22) included, every figure as
+                an empty build folder (run ``full-6``)          in ``full-5-release``; own checks, timing-model
+                                                                check and self-tests pass; 4 h 44 min in all
 drc5-seed1      drc on the GDS of ``full-5``, ``--seed 1``      pass, 0 judged markers on 49 windows
 drc5-seed2      drc on the GDS of ``full-5``, ``--seed 2``      pass, 0 judged markers on 49 windows; 111
                                                                 distinct windows in the three draws

@@ -26,7 +26,8 @@ four modes at SS, TT and FF (run `full-5` on commit efe7358 of the branch
 `--record`). `make signoff` with the release
 bars on the same design inputs gave **SIGNOFF PASS** again with the rebuilt
 and record checks, and every own check, the timing-model check and each
-self-test passed (run `full-5-release`, 38 min), so the block is signed off
+self-test passed (run `full-5-release`, 38 min, and run `full-6-release`
+from an empty build folder), so the block is signed off
 by the project's rule, which asks for the sign-off pass and every own
 check. `signoff/pending` is empty. RTL freeze is declared at commit 2ebc0a5
 and the outline is fixed at a die of 212.22 x 106.11 um (377 rows).
@@ -53,22 +54,30 @@ Run `full-5` took synthesis, floorplan, placement and the clock tree from
 run `full-2`, whose content stamps its inputs left unchanged, and made
 global and detailed routing, the final stage and the ECO stage afresh,
 then the views, and `make signoff NUM_CORES=12 FLOW_CPUS=0-11` with
-`OWN_CPUS=12-14 OWN_JOBS=3` and `--record`. Run `full-2` had built those
-earlier stages from an empty build folder. Run `full-5-release` found every
-stage and the views unchanged by their stamps.
+`OWN_CPUS=12-14 OWN_JOBS=3` and `--record`. Run `full-6` then made
+`make signoff` with the release bars on commit 91dab3a in a checkout with
+an empty build folder, in 4 h 44 min. Every stage came out as in runs
+`full-2` and `full-5` (the earlier databases, the final netlist and DEF,
+the LEF and Liberty views byte-identical, the GDS equal by a layout
+compare), and it gave **SIGNOFF PASS** with 30 groups, the rebuilt and
+record checks included, with every figure as in run `full-5-release`
+(`runs/full-6.rst`).
 
 ## Release 1.1
 
 Release 1.1 is commit 91dab3a, the hand-off of this block to chip
 integration. It brings run `full-5` into the main line and replaces the
 database, views, pictures and recorded figures of Release 1.0. Its figures
-come from sign-off run `full-5` and release run `full-5-release`, which
-was made on commit d43bae8 of the branch `full5` and gave SIGNOFF PASS with
-30 groups passing, the rebuilt check (7 of 7 committed views equal to the
-built ones) and the record check (22 of 22 figures) included
-(`runs/reports/signoff-full-5-release.txt`). Commit 91dab3a differs from
-d43bae8 only in the README, run records and a report excerpt. The commits
-after 91dab3a change only documents and run records.
+come from sign-off run `full-5` (commit efe7358) and release run
+`full-6-release`, `make signoff` with the release bars on commit 91dab3a
+from an empty build folder, which gave SIGNOFF PASS with 30 groups
+passing, the rebuilt check (7 of 7 committed views equal to the built
+ones) and the record check (22 of 22 figures) included
+(`runs/reports/signoff-full-6-release.txt`). The earlier release run
+`full-5-release` on commit d43bae8 of the branch `full5`, which differs
+from 91dab3a only in the README, run records and a report excerpt, gave
+the same. The commits after 91dab3a change only documents, run records and
+report excerpts.
 
 Release 1.0 was commit f1e68a1, on the database of run `eco-5` (the ECO
 of run `full-2`, 192 cells swapped to SLVT, setup +19.2 ps at SS, hold
@@ -82,8 +91,8 @@ Closed:
   register endpoints (run `full-5`, section 5 of its record).
 - Every other sign-off group, the own checks of scan shift (16 of 16
   chains), capture, four-state reset, MBIST (11 of 11 faults named), chains,
-  utilization (53.09%) and SLVT share (2.79%) (runs `full-5` and
-  `full-5-release`).
+  utilization (53.09%) and SLVT share (2.79%) (runs `full-5`,
+  `full-5-release` and `full-6-release`).
 - The views: GDS, netlists with and without physical cells, the LEF
   abstract, Liberty models at SS, TT and FF with a minimum model each for
   early paths, SPEF, the mode SDCs and the tester's chain definitions,
@@ -97,23 +106,23 @@ Closed:
   `+flit_rule_off`, which must fail (Gauja-PFE Models, section 5.1). `make
   bench-rule-off` makes that run in CI and passes only when it fails on the
   old data (Gauja-PFE Verification, section 9.1).
+- `make signoff` from a clean checkout with an empty build folder
+  rebuilds the release and signs it off (run `full-6`, 4 h 44 min).
 
 Open:
-- The sign-off runs of this database took the stages up to the clock tree
-  from run `full-2` by their content stamps. A rebuild from an empty build
-  folder at the same thread count should repeat them exactly, but that has
-  not been shown for this database.
+- The flow repeats exactly at twelve threads. It has not been run at
+  another thread count, where detailed routing is not expected to give
+  the same wires.
 - The estimate is now 42 ps pessimistic on the worst path, and the repair
   at global routing resized 1,464 cells, 1,265 of them to SLVT. A smaller
   capacitance step would give some of that back and was not tried.
 
 To rebuild the release from a clean checkout, run `make signoff NUM_CORES=12
-FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3 SIGNOFF_FLAGS=--release` (about
-4 h 55 min: 35 min from synthesis to the clock tree as in run `full-2`,
-3 h 30 min of routing, final stage and ECO as in run `full-5`, about
-10 min of views, and 38 min for the sign-off run beside the own checks, as
-in run `full-5-release`). The flow repeats exactly only at the same thread
-count.
+FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3 SIGNOFF_FLAGS=--release`. Run
+`full-6` took 4 h 44 min: 36 min from synthesis to the clock tree, 3 h 9
+min of global and detailed routing, 8 min for the final stage, 10 min of
+ECO, 9 min of chains and views, and 33 min for the sign-off run beside
+the own checks.
 
 ## Targets and results
 
@@ -150,7 +159,7 @@ the corner and in the mode named, with extracted parasitics.
 | DRC | no rule beyond a stock block's | 0 judged markers on 49 windows in each of three draws, 111 distinct windows of 242 | `full-5`, `drc5-seed1`, `drc5-seed2` |
 | Own checks on the final netlist | pass | chains, utilization, SLVT, scan, capture, four-state, MBIST (11 of 11 faults named) pass, and each self-test fails its broken input | `full-5`, `full-5-release` |
 | Timing models against flat timing | within 5 ps or 2% | 4,191 of 4,191 arcs a corner at 10 and 40 fF, worst 1.84 ps (TT) | `full-5`, `full-5-release` |
-| Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups | `full-5-release` |
+| Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups, from an empty build folder | `full-6-release`, `full-5-release` |
 
 ## Tools
 
@@ -165,7 +174,7 @@ checker (`apt-get install rumur`).
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min (1,186 s in a trial of commit 2ccbfa0 on 15 CPUs) |
-| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | about 4 h 55 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3`: 35 min from synthesis to the clock tree (run `full-2`), 3 h 30 min of routing, final stage and ECO (run `full-5`, 2 h 39 min of it in detailed routing), about 10 min of views, and 38 min for the sign-off run beside the own checks (run `full-5-release`) |
+| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | 4 h 44 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3` from an empty build folder (run `full-6`): 3 h 52 min of flow to the final stage, 2 h 36 min of it in detailed routing, 10 min of ECO, 9 min of chains and views, and 33 min for the sign-off run beside the own checks |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min (10.5 min in run `full-5`) |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
 | `make views-check` | each Liberty model and its minimum model against flat timing at its corner, clock-to-output at 10 and 40 fF, the corners side by side | 16 min on three CPUs (run `model-8`) |
