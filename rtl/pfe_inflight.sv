@@ -163,6 +163,10 @@ module pfe_inflight #(
     // Return beats
     // ------------------------------------------------------------------------
 
+    // A beat is presented one cycle after it was at the port, when the
+    // entry that the lookup of that cycle allocated is already valid. Its
+    // read reaches the port only now, so that entry is masked, as in the
+    // merge compare, and the beat is dropped.
     logic [ENTRIES-1:0] land_select;
     logic               land_entry_valid;
     logic [1:0]         land_landed;
@@ -175,7 +179,7 @@ module pfe_inflight #(
         land_line        = '0;
         for (int k = 0; k < ENTRIES; k++) begin
             land_select[k]   = (land_tag == 6'(k));
-            land_entry_valid = land_entry_valid | (land_select[k] & entry_valid[k]);
+            land_entry_valid = land_entry_valid | (land_select[k] & entry_valid[k] & ~previous_select[k]);
             land_landed      = land_landed | ({2{land_select[k]}} & entry_landed[k]);
             land_line        = land_line | ({6{land_select[k]}} & entry_line[k]);
         end
