@@ -39,9 +39,11 @@ if {$test_mode_value eq "1"} {
 }
 
 # scan_en selects the scan input of every flop and the test enable of every
-# clock gate. Each mode holds it at its own value. The implementation flow
-# leaves it free, because OpenSTA passes no rising edge through an ICG whose
-# SE is held at 1 and would leave the gated registers untimed.
+# clock gate. It is free in the shift mode, where it changes, and in the
+# flow. The functional, MBIST and capture modes hold it at 0, because it
+# stays 0 through each of them. It is never held at 1, because OpenSTA
+# passes no rising edge through an ICG whose SE is held at 1 and the
+# registers behind the clock gates would be left unclocked.
 if {$scan_en_value ne ""} {
     set_case_analysis $scan_en_value [get_ports scan_en]
 }
@@ -102,9 +104,15 @@ set_input_delay  {*}$clk_reference -min 0            [get_ports scan_in*]
 set_output_delay {*}$clk_reference -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_reference -min 0            [get_ports scan_out*]
 
+# North: scan enable at 40% of the shift period. The flow times it on the
+# functional clock, so its maximum delay there leaves its paths the rest of
+# the shift period, as in the shift mode.
+set shift_period 10000
+
 if {$scan_en_value eq ""} {
-    set_input_delay {*}$clk_reference -max $scan_budget [get_ports scan_en]
-    set_input_delay {*}$clk_reference -min 0            [get_ports scan_en]
+    set scan_en_budget [expr {$clk_period - (1.0 - 0.4) * $shift_period}]
+    set_input_delay {*}$clk_reference -max $scan_en_budget [get_ports scan_en]
+    set_input_delay {*}$clk_reference -min 0               [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

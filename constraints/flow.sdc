@@ -2,9 +2,9 @@
 # flow.sdc                   Constraints closed by the implementation flow
 # ============================================================================
 
-# Functional clocking with scan_en left free, so that the flow times the
-# registers behind clock gates and repairs hold on the shift paths at the
-# fast corner. The sign-off modes hold scan_en by case analysis.
+# Functional clocking with scan_en free, as in the shift mode, so that the
+# flow times the registers behind clock gates, the shift paths and the
+# scan_en tree.
 set clk_period      1111
 set test_mode_value 0
 set scan_en_value   ""

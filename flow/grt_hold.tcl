@@ -18,12 +18,9 @@
 # hold buffer went onto the scan_en tree, 55.8 ps into a setup miss (first
 # trial of run full-5).
 #
-# Paths from scan_en are left out of this repair. Sign-off holds scan_en
-# constant in each mode, and the integration notes let it change only
-# while clk is low, so its paths to the SE pins are no hold paths there;
-# the flow's constraints leave it free only so that the shift paths are
-# timed. A repair trial on run full-2's global route split the scan_en
-# tree for them and slowed its max-delay path by 18 ps.
+# Paths from scan_en are repaired with the others. The flow gives them the
+# shift period less the 40% budget, as the shift mode does, so hold buffers
+# on the scan_en tree cost no setup.
 #
 # The new buffers are placed and globally routed, the flow's estimate is
 # restored at both corners, and the guides are written again. If the worst
@@ -50,12 +47,8 @@ source $here/hold_rc.tcl
 estimate_parasitics -global_routing
 grt_hold_report "lower bound at the fast corner before the repair"
 
-set scan_en [get_ports scan_en]
-if {[llength $scan_en] != 1} { error "grt_hold: no port scan_en" }
-set_false_path -hold -from $scan_en
 log_cmd repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) \
     -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-unset_path_exceptions -hold -from $scan_en
 
 # Legalize the new buffers and route their nets, as the flow does after
 # its own repair

@@ -73,6 +73,16 @@ output_pct = [0.0, 40.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 5.0
 
+# North: scan enable. It changes between shift and capture at the shift
+# rate and is held constant within each at-speed mode, so its budget is 40%
+# of the shift period and it is timed in the shift mode.
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
 # Clocks, resets and static test controls
 [[timing.port]]
 name    = ["*"]
