@@ -211,9 +211,10 @@ captured state.
 chain with the same pseudo-random bits, run 8 capture cycles with
 ``scan_en`` at 0 and unload the chains. In one run ``scan_in`` takes new
 random values at 40% and 80% of every capture cycle, and in the other it is
-held at 0. ``scan_en`` changes at 70% of the cycle, after the falling edge,
-so the falling-edge tdo register at the head of chain 0 captures with its
-SI pin toggling and its last capture is shifted out. The macros are filled
+held at 0. ``scan_en`` changes at 40% of the cycle, the end of its budget
+in the shift mode, so the falling-edge tdo register at the head of chain 0
+captures with its SI pin toggling and is loaded again by the first unload
+shift before its last capture moves on. The macros are filled
 with random data once the load is complete. The phases are given in
 section 5.4 of the Gauja-PFE Test Logic. The check passes when the
 following hold.

@@ -561,9 +561,11 @@ capture  8                     0        new random values at 40% and 80% of
 unload   longest chain + 2     1        0
 =======  ====================  =======  ===================================
 
-``scan_en`` changes at 70% of the cycle, after the falling edge, so the tdo
-register at the head of chain 0 captures with its SI pin toggling and its
-last capture is shifted out. The macros are filled with random data when
+``scan_en`` changes at 40% of the cycle, the latest that section 5.2
+allows, so the tdo register at the head of chain 0 captures with its SI pin
+toggling and is loaded again by the first unload shift before its last
+capture moves on. Its captures are never observed, so for that register
+the proof only shows that nothing else sees them. The macros are filled with random data when
 the load is complete, because they read and write unknown data while the
 chains are still unknown. The test passes when the following hold.
 

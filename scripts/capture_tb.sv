@@ -16,7 +16,7 @@ module capture_tb;
     localparam int  LOAD_LIMIT  = 4096;
     localparam time PERIOD      = 10000;
     localparam time INPUT_DELAY = 4000;
-    localparam time SCAN_EN_AT  = 7000;
+    localparam time SCAN_EN_AT  = 4000;
     localparam time LATE_INPUT  = 8000;
     localparam time STROBE      = 9000;
 
@@ -128,11 +128,12 @@ module capture_tb;
     // ------------------------------------------------------------------------
 
     // Cycle c runs from one rising edge of clk to the next. scan_en is set
-    // at 70% of cycle c for the rising edge that ends it and for the falling
-    // edge in cycle c + 1, so the falling-edge flop at the head of chain 0
-    // also captures with scan_en at 0, and its last capture is shifted out.
-    // Loaded bits enter at 40%. In capture cycles scan_in changes at 40% and
-    // at 80%, so both the falling and the rising chain heads see random data.
+    // at 40% of cycle c, the end of its budget in the shift mode, for the
+    // falling edge in cycle c and the rising edge that ends it. The
+    // falling-edge flop at the head of chain 0 is therefore loaded again by
+    // the first unload shift before its last capture moves on. Loaded bits
+    // enter at 40%. In capture cycles scan_in changes at 40% and at 80%, so
+    // both the falling and the rising chain heads see random data.
 
     int   longest;
     int   load_cycles;
