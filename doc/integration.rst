@@ -506,27 +506,28 @@ trst_n    20 ns            puts the TAP in Test-Logic-Reset
 
 Every clk-domain flop is reset synchronously through the reset
 synchronizer, so ``clk`` must run while ``rst_n`` is low. The clk domain
-enters reset within 3 cycles of ``rst_n`` falling and leaves it 3 cycles
-after ``rst_n`` rises. At power-up both resets are held low together, and
-they may be released in either order. ``trst_n`` is released with ``tck``
-idle and ``tms`` high. A reset of one domain alone leaves the other as it
-is, and a memory test running at either reset is aborted (Gauja-PFE Test
-Logic, section 4). ``test_mode`` and ``scan_en`` must be 0 in normal
-operation, because ``test_mode`` bypasses the reset synchronizer.
+enters reset within 3 cycles of ``rst_n`` falling, and the edge at which
+``e_active`` and ``w_req_ready`` rise after ``rst_n`` rises is given in the
+Gauja-PFE Interface, section 6. At power-up both resets are held low
+together, and they may be released in either order. ``trst_n`` is released
+with ``tck`` idle and ``tms`` high. A reset of one domain alone leaves the
+other as it is, and a memory test running at either reset is aborted
+(Gauja-PFE Test Logic, section 4). ``test_mode`` and ``scan_en`` must be 0
+in normal operation, because ``test_mode`` bypasses the reset synchronizer.
 
 6.2 Credits after a reset
 -------------------------
 
-``e_active`` is low while the clk domain is in reset and rises in the
-cycle after the reset ends. While it is low the flit layer must send no
-return beats, discard the returns of every read issued before the reset
-and clear both credit pools. After ``e_active`` rises, the flit layer must
-grant no request credit until every read that the block issued before the
-reset has returned and been discarded. The block reuses tags from 0 after
-a reset, so an old return would otherwise be taken as the data of a new
-read. The round trip has no upper bound, so no reset length can replace
-this rule. The block grants its 8 return credits in the 8 cycles after
-``e_active`` rises (Gauja-PFE Interface, sections 3.2 and 3.3).
+``e_active`` is low while the clk domain is in reset. While it is low the
+flit layer must send no return beats, discard the returns of every read
+issued before the reset and clear both credit pools. After ``e_active``
+rises, the flit layer must grant no request credit until every read that
+the block issued before the reset has returned and been discarded. The
+block reuses tags from 0 after a reset, so an old return would otherwise be
+taken as the data of a new read. The round trip has no upper bound, so no
+reset length can replace this rule. The block starts to grant its 8 initial
+return credits in the cycle after ``e_active`` rises (Gauja-PFE Interface,
+sections 3.2 and 3.3).
 
 7 Test access
 =============

@@ -96,8 +96,9 @@ and ``rst_n`` are at the centre of the edge.
 ------------------
 
 A packet is transferred in a cycle in which ``w_req_valid`` and
-``w_req_ready`` are both high. ``w_req_ready`` does not depend on
-``w_req_valid``. The packet fields are given in the table below.
+``w_req_ready`` are both high. The host may lower ``w_req_valid`` or change
+the packet in any cycle before the transfer. ``w_req_ready`` does not depend
+on ``w_req_valid``. The packet fields are given in the table below.
 
 =========  ============  ====================================================
 Bits       Field         Meaning
@@ -149,8 +150,10 @@ Status  Answer               Beats
 Read data comes in 128 B lines. Beat ``b`` of a line carries bytes
 ``32b`` to ``32b + 31`` of that line, and ``w_rsp_beat`` gives ``b``. The
 four beats of a line are always sent on four consecutive transfers in
-ascending order of ``b``, and the lines of a request are sent in ascending
-address order. ``w_rsp_last`` is high on beat 3 of the last line of the
+ascending order of ``b``. The lines of a request are sent in request order,
+from its address upwards, so a request that runs past the top of the
+address space (section 2.1) sends its lines from address 0 last.
+``w_rsp_last`` is high on beat 3 of the last line of the
 request and on every single-beat answer. ``w_rsp_id`` and ``w_rsp_status``
 are the same on every beat of an answer, and ``w_rsp_beat`` is 0 on a
 single-beat answer.
@@ -212,8 +215,9 @@ The block sends one 64 B read per cycle at most. A read is sent in a cycle
 in which ``e_req_valid`` is high, and there is no ready signal. The block
 sends a read only while it holds a request credit, and each read uses one.
 The flit layer grants one credit with each cycle in which ``e_req_credit``
-is high. The block holds no credit after a reset, and it ignores
-``e_req_credit`` while ``e_active`` is low. The flit layer must never hold
+is high. A credit granted in one cycle can first be used by the read at the
+port two cycles later. The block holds no credit after a reset, and it
+ignores ``e_req_credit`` while ``e_active`` is low. The flit layer must never hold
 more than 64 granted and unused credits.
 
 The tag of a read is the number of its in-flight entry. A tag is not reused
@@ -229,10 +233,15 @@ block takes a beat in every cycle in which ``e_ret_valid`` is high and has
 no back-pressure. The flit layer sends a beat only while it holds a return
 credit, and each beat uses one.
 
+A read is in flight from the cycle in which it is sent until both of its
+beats have landed.
+
 The block grants return credits with ``e_ret_credit``, one per cycle in
-which it is high. After ``e_active`` rises it grants 8 credits (the
-parameter RET_CREDITS) in the 8 cycles that follow, and then one for every
-beat that it takes, at most 2 cycles after the beat.
+which it is high. It grants one credit in every cycle in which it owes one,
+from the cycle after ``e_active`` rises. It owes 8 (the parameter
+RET_CREDITS) at that point and one more for every beat that it takes, so a
+beat is credited 2 cycles after it is at the port unless earlier credits
+are still owed.
 
 A beat is dropped, counted in DROPPED_BEATS and still credited if its tag
 names no read in flight, or if its half has already landed for that read.
@@ -240,9 +249,9 @@ names no read in flight, or if its half has already landed for that read.
 3.3 e_active and reset of the clk domain
 ----------------------------------------
 
-``e_active`` is low while the clk domain is in reset and rises in the
-cycle after the reset ends. While ``e_active`` is low the flit layer must
-send no return beats, discard the returns of every read issued before the
+``e_active`` is low while the clk domain is in reset and rises at the
+``clk`` edge given in section 6. While ``e_active`` is low the flit layer
+must send no return beats, discard the returns of every read issued before the
 reset, and clear both credit pools.
 
 After ``e_active`` rises, the flit layer must grant no request credit until
@@ -349,7 +358,9 @@ data in.
 
 A beat with a stray tag, or a second copy of a half that has already
 landed, is dropped, counted and credited, and changes no state. The other
-beats of the same read are taken as usual.
+beats of the same read are taken as usual. The flit layer must not send a
+copy of a half from the cycle in which its tag is sent with a new read,
+because the block would take it as that read's data.
 
 5.5 MBIST requested during traffic
 ----------------------------------
@@ -377,14 +388,15 @@ trst_n    20 ns            puts the TAP in Test-Logic-Reset
 
 ``rst_n`` may be asserted at any time. Both its assertion and its release
 are synchronized to ``clk``, so the clk domain enters reset within 3 cycles
-of ``rst_n`` falling and leaves it 3 cycles after ``rst_n`` rises. A
-transfer accepted before the clk domain enters reset is lost. Read requests
-open at the reset are never answered, and a response cut off by the reset
-is not completed afterwards. While the clk
-domain is in reset, ``w_req_ready``,
-``w_rsp_valid``, ``e_req_valid``, ``e_ret_credit`` and ``e_active`` are low.
-A reset of the clk domain alone leaves the TAP as it is, and a memory test
-that it aborts reads as aborted in the TAP status. ``trst_n`` alone leaves
-the clk domain as it is, and a memory test that it interrupts is aborted.
-Both resets together leave no test running, and the aborted bit of the
-memory test status may then read either way.
+of ``rst_n`` falling. ``e_active`` and ``w_req_ready`` rise at the third
+rising edge of ``clk`` after ``rst_n`` rises, or at the fourth when
+``rst_n`` rises within the setup window of an edge and that edge misses
+it. A transfer accepted before the clk domain enters reset is lost. Read
+requests open at the reset are never answered, and a response cut off by
+the reset is not completed afterwards. While the clk domain is in reset,
+``w_req_ready``, ``w_rsp_valid``, ``e_req_valid``, ``e_ret_credit`` and
+``e_active`` are low. A reset of the clk domain alone leaves the TAP as it
+is, and a memory test that it aborts reads as aborted in the TAP status.
+``trst_n`` alone leaves the clk domain as it is, and a memory test that it
+interrupts is aborted. Both resets together leave no test running, and the
+aborted bit of the memory test status may then read either way.

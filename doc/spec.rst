@@ -366,7 +366,7 @@ It is found at allocation by comparing the new ID with every open slot
 that has no successor yet. A slot whose predecessor is open is not a head,
 and only heads are copied. A slot is freed when its last line is chosen,
 and its successor becomes a head at the same edge. The lines of a slot are
-copied in address order, one 128 B line at a time.
+copied in request order, one 128 B line at a time.
 
 5.2 Line readiness
 ------------------
@@ -452,6 +452,9 @@ neither                                      the least recently used stream
                                              is replaced, confidence 0
 ===========================================  ==============================
 
+When a request qualifies for more than one stream in the same row, which
+of them is trained is free.
+
 The request is registered before the match, the match is registered, and
 the stream is written in the cycle after that, two cycles after the
 request was taken. Because the splitter takes a request at most every
@@ -494,13 +497,15 @@ The east request register is loaded at the end of the lookup cycle, and
 ``e_req_valid`` is high for one cycle per read. The request credit counter
 is 0 after reset, counts ``e_req_credit`` pulses while ``e_active`` is
 high, and is decremented by every read sent. A read is sent only while the
-counter is nonzero. Credits granted in a cycle are usable from the next
-one.
+counter is nonzero. A credit granted in one cycle can first be used by the
+lookup of the next cycle.
 
 The landing register takes a beat in every cycle in which ``e_ret_valid``
-is high. The return credit logic owes RET_CREDITS credits from reset plus
-one for every landed beat, and pays one per cycle from the cycle after
-``e_active`` rises. A beat is credited two cycles after it is at the port.
+is high. The return credit logic pays one credit in every cycle in which
+it owes one, from the cycle after ``e_active`` rises. It owes RET_CREDITS
+credits at that point and one more for every landed beat, so a beat is
+credited two cycles after it is at the port unless earlier credits are
+still owed.
 
 9 Configuration and events
 ==========================

@@ -47,8 +47,8 @@ clk domain answers it with a completed or an aborted test.
 
 MBIST_STATUS is a 16-bit register loaded at Capture-DR. Its fields are given
 in the table below. The done, aborted and fail fields hold the outcome of
-the last request and are cleared when a new request is taken. Done and fail
-are also cleared in Test-Logic-Reset. A test that a TAP reset alone
+the last request and are cleared when a new request is taken. Done, aborted
+and fail are also cleared in Test-Logic-Reset. A test that a TAP reset alone
 interrupts reads aborted once the TAP has left Test-Logic-Reset. When
 ``rst_n`` and ``trst_n`` are asserted together, both sides return to their
 power-up state and no test runs afterwards. The aborted bit then reads 0 or

@@ -83,7 +83,7 @@ open reads per ID and one queue of configuration and error answers. Each
 response beat is checked as follows:
 
 - A data beat must belong to the oldest open read of its ID, carry the next
-  line of that read in ascending order, and carry the next beat of that
+  line of that read in request order, and carry the next beat of that
   line. The four beats of a line must be four consecutive transfers.
   Lines of different IDs may come in any order and interleave between
   lines, as section 2.3 of the interface allows.

@@ -121,7 +121,7 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset_sync.reset_meta"]
 modes  = ["func", "mbist"]
-reason = "rst_n is asserted asynchronously and released through the three-stage reset synchroniser"
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchroniser"
 
 [[crossing]]
 scheme = "other"
