@@ -224,6 +224,10 @@ beats that the block must drop: tags above IFT_ENTRIES + 1, free tags inside
 the table while nothing is being looked up, and a second copy of a half that
 has landed while the other half has not. Free tags are walked in turn, with
 the other half on each pass, so two passes send both halves of every tag.
+A test can also place a beat in a chosen cycle, either as a stray on a free
+tag or as the own beat of a read expected on that tag in that cycle, and
+can ask for a copy of a landed half in the cycle after its read completes
+(section 7.6).
 
 The plusarg ``+flit_rule_off`` makes the model break the last rule of the
 table, to show the fault of Gauja-PFE Models, section 5.1. Request credits
@@ -298,7 +302,11 @@ numbered in the Gauja-PFE Design Review.
        table and repeated halves among traffic, every free tag inside
        the table in turn, and both halves of every tag after a reset that
        cut reads in flight with none or one of their halves landed, each
-       dropped, counted and credited (R5)
+       dropped, counted and credited (R5). A stray on the tag that a lookup
+       takes, in the cycle of that lookup, and a copy of a landed half in
+       the cycle in which its entry is given out again, must be dropped,
+       while a read's own beat in the cycle in which it is sent is taken
+       (section 7.6).
    * - test=reset
      - rst_n alone at 4 cycles and longer from ten random traffic states, a
        request waiting in reset and taken in the first cycle after it,
@@ -504,6 +512,37 @@ request may send two of the lines that follow. Each ID has one request, so
 at most 63 lines follow the skipped ones and the figure of 79 needs no
 separate check. The run prints the longest wait seen.
 
+7.6 Beats next to an allocation
+-------------------------------
+
+A read is in flight from the cycle in which ``e_req_valid`` is high
+(Interface section 3.2), and its in-flight entry is taken by the lookup of
+the cycle before (Specification section 4.2). A beat on that tag in the
+lookup cycle must therefore be dropped and counted, and a beat in the
+cycle of ``e_req_valid`` belongs to the new read. The returns run places
+beats on both sides of this edge with prefetch disabled, as listed below.
+
+- With a round trip of 10 cycles, the cycles from the transfer of a 128 B
+  request to the east reads of its two lines are first measured on an idle
+  block (4 and 5 with the default sizes). Identical requests then get one
+  beat on the tag of each line, placed by these leads.
+- A stray beat, with data that the block must drop, is placed in the cycle
+  before each read, first on tags 0 and 1 of an empty table and then on
+  the two top tags while held reads fill every other entry.
+- The read's own beat is placed in the cycle of each read, and must be
+  taken.
+- With a round trip of 3 x IFT_ENTRIES cycles and 60 reads of 512 B back
+  to back, lookups wait for entries, so each entry is given out again at
+  the edge at which its second beat is written. The flit layer sends a
+  copy of a landed half, beat 0 and beat 1 in turn, in the cycle after
+  each of the first 16 completions.
+
+The flit layer model confirms every placement against the next east read
+on the tag, and the run fails if a stray or copy did not come in the cycle
+before that read, or an own beat in its cycle. The responses are checked by
+the reference model. DROPPED_BEATS is read while the block is quiet, once
+after the placed beats and once after the copies.
+
 8 Figures
 =========
 
@@ -606,6 +645,8 @@ prefetched line reused    limit cut to 1 cycle          config       a miss wait
 tdo in test mode          pattern inverted in model     tap          tdo ... in test mode
 predicted line            five strides instead of four  config       no speculative read
 status in rst_n           status taken with bit 2 set   reset        MBIST_STATUS ... during
+stray placement           lead one cycle short          returns      lookup edge
+copy placement            round trip of 10 cycles       returns      reuse edge
 ========================  ============================  ===========  ========================
 
 The mutation check of the sign-off run left three mutants alive in its run

@@ -1126,6 +1126,128 @@ module gauja_pfe_tb;
     write_register(REG_CTRL, CTRL_RESET);
   endtask
 
+  // Request of one 128 B read, returning the cycle of its transfer
+  task automatic send_timed(logic [47:0] address, logic [7:0] id, output longint accepted);
+    longint packets;
+    longint start;
+    packets = model.accepted_packets;
+    start   = cycle;
+    send(read_packet(address, 1, id));
+    while (model.accepted_packets == packets) begin
+      tick();
+      deadline(start, 1000, "the transfer of a timed request");
+    end
+    accepted = model.last_accept_cycle;
+  endtask
+
+  // The two lowest tags with no read in flight, which the next two
+  // allocations take
+  function automatic void next_tags(output int tags [2]);
+    int found;
+    found = 0;
+    for (int tag = 0; tag < ift_entries + 2 && found < 2; tag++)
+      if (!flit.reads[tag].valid) begin
+        tags[found] = tag;
+        found++;
+      end
+  endfunction
+
+  // Beats on the tag of a new read next to the cycle T in which it is sent,
+  // whose entry the lookup of cycle T - 1 takes. A stray in cycle T - 1
+  // must be dropped, and the read's own beat in cycle T must be taken. The
+  // beats are placed by the lead from request transfer to east read of an
+  // identical read measured first, and the flit layer confirms each one.
+  task automatic lookup_edge_case();
+    logic [47:0] address;
+    longint      accepted;
+    longint      seen;
+    longint      start;
+    longint      lead [2];
+    int          tags [2];
+    int          drops;
+    int          early;
+    bit          own;
+    wait_drain();
+    write_register(REG_CTRL, 32'h0);
+    calm_flit();
+    flit.trip_min = 10;
+    flit.trip_max = 10;
+    tick(40);
+
+    // Request transfer to the east read of each line
+    address = 48'h0F40_0000_0000;
+    send_timed(address, 8'd2, accepted);
+    wait_drain();
+    for (int half = 0; half < 2; half++)
+      lead[half] = flit.req_cycle[line_of(address) + 64'(half)] - accepted;
+    $display("lookup edge: east reads %0d and %0d cycles after the request", lead[0], lead[1]);
+
+    // Strays into an empty table, strays on the two top tags, own beats
+    for (int trial = 0; trial < 3; trial++) begin
+      own = (trial == 2);
+      tick(40);
+      if (trial == 1) begin
+        seen = flit.reads_seen;
+        for (int index = 0; index < ift_entries / 2; index++) begin
+          address = 48'h0F50_0000_0000 + 48'(index) * 48'h80;
+          flit.held_lines[line_of(address)]     = 1;
+          flit.held_lines[line_of(address) + 1] = 1;
+          send(read_packet(address, 1, 8'h30 + 8'(index)));
+        end
+        start = cycle;
+        while (flit.reads_seen < seen + 2 * (ift_entries / 2)) begin
+          tick();
+          deadline(start, 1000, "the east reads of the held lines");
+        end
+        tick(20);
+      end
+      next_tags(tags);
+      drops   = flit.drops_before_read;
+      early   = flit.early_beats;
+      address = 48'h0F40_0000_0000 + 48'(trial + 1) * 48'h1000;
+      send_timed(address, 8'd2, accepted);
+      for (int half = 0; half < 2; half++)
+        flit.placed.push_back('{cycle: accepted + lead[half] - (own ? 0 : 1), tag: tags[half], half: half,
+                                early: own, line: line_of(address) + 64'(half)});
+      tick(int'(lead[1]) + 4);
+      flit.held_lines.delete();
+      wait_drain();
+      if (!own && flit.drops_before_read - drops != 2)
+        bench_fail($sformatf("lookup edge: %0d of 2 strays on tags %0d and %0d in the cycle before their read",
+                             flit.drops_before_read - drops, tags[0], tags[1]));
+      if (own && flit.early_beats - early != 2)
+        bench_fail($sformatf("lookup edge: %0d of 2 own beats on tags %0d and %0d in the cycle of their read",
+                             flit.early_beats - early, tags[0], tags[1]));
+    end
+    write_register(REG_CTRL, CTRL_RESET);
+    quiet_check();
+  endtask
+
+  // A copy of a landed half in the cycle after its read completes, while
+  // lookups wait for entries. With a round trip of 3 x IFT_ENTRIES the
+  // table is full, so each entry is given out again at the edge at which
+  // its second beat is written, and the copy meets the new read's lookup.
+  task automatic reuse_edge_case();
+    localparam int COPIES = 16;
+    int drops;
+    wait_drain();
+    write_register(REG_CTRL, 32'h0);
+    calm_flit();
+    flit.trip_min = 3 * ift_entries;
+    flit.trip_max = 3 * ift_entries;
+    tick(40);
+    drops = flit.drops_before_read;
+    flit.repeat_complete = COPIES;
+    for (int index = 0; index < 60; index++)
+      send(read_packet(48'h0F60_0000_0000 + 48'(index) * 48'h200, 4, 8'h40 + 8'(index % 16)));
+    wait_drain();
+    if (flit.repeat_complete != 0 || flit.drops_before_read - drops != COPIES)
+      bench_fail($sformatf("reuse edge: %0d of %0d copies in the cycle before the read that reuses their tag",
+                           flit.drops_before_read - drops, COPIES));
+    write_register(REG_CTRL, CTRL_RESET);
+    quiet_check();
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -1435,6 +1557,11 @@ module gauja_pfe_tb;
     write_register(REG_CTRL, CTRL_RESET);
     quiet_check();
     $display("dropped beats sent: %0d", strays_sent);
+
+    // Beats on a tag next to the lookup that gives it to a new read
+    lookup_edge_case();
+    reuse_edge_case();
+    $display("dropped beats sent with the lookup edge cases: %0d", strays_sent);
 
     // Every tag of the table, both halves, after a reset that cut reads
     // in flight with none or one of their halves landed

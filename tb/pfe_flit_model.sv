@@ -50,11 +50,25 @@ module pfe_flit_model
   int              repeat_half     = 0;
   int              near_tag        = 0;
   int              near_half       = 0;
+  int              repeat_complete = 0;
   bit              rule_off        = 0;
   longint unsigned seed            = 1;
 
   // Lines whose returns wait until the test releases them
   bit              held_lines [longint unsigned];
+
+  // Beats that a test places in chosen cycles. A stray carries poison on a
+  // tag with no read in flight. An early beat is the own data of a read
+  // whose e_req is expected in that same cycle on that tag.
+  typedef struct {
+    longint          cycle;
+    int              tag;
+    int              half;
+    bit              early;
+    longint unsigned line;
+  } placed_t;
+
+  placed_t         placed [$];
 
   // ==========================================================================
   // State
@@ -97,6 +111,17 @@ module pfe_flit_model
   longint      reads_seen                        = 0;
   int          outstanding                       = 0;
 
+  // Beats to drop that came in the cycle before the next read of their tag,
+  // and early beats that met their read
+  longint          drop_cycle [64];
+  longint          early_cycle [64];
+  int              early_half [64];
+  longint unsigned early_line [64];
+  longint unsigned completed_line [64];
+  int              repeat_half_next  = 0;
+  int              drops_before_read = 0;
+  int              early_beats       = 0;
+
   logic         next_credit;
   logic         next_valid;
   logic [255:0] next_data;
@@ -123,6 +148,8 @@ module pfe_flit_model
     foreach (released[tag]) begin
       released[tag]    = -1;
       reads[tag].valid = 0;
+      drop_cycle[tag]  = -1;
+      early_cycle[tag] = -1;
     end
     if (rule_off)
       $display("flit: request credit rule after reset is off (+flit_rule_off)");
@@ -167,18 +194,22 @@ module pfe_flit_model
       end
       reads[tag].valid = 0;
       released[tag]    = -1;
+      drop_cycle[tag]  = -1;
+      early_cycle[tag] = -1;
     end
+    placed.delete();
     deadline.delete();
-    granted_unused = 0;
-    ret_credits    = 0;
-    outstanding    = 0;
-    strays_sent    = 0;
-    stray_far      = 0;
-    stray_near     = 0;
-    repeat_half    = 0;
-    next_valid     = 0;
-    next_credit    = 0;
-    rule_noted     = 0;
+    granted_unused  = 0;
+    ret_credits     = 0;
+    outstanding     = 0;
+    strays_sent     = 0;
+    stray_far       = 0;
+    stray_near      = 0;
+    repeat_half     = 0;
+    repeat_complete = 0;
+    next_valid      = 0;
+    next_credit     = 0;
+    rule_noted      = 0;
   endfunction
 
   // ==========================================================================
@@ -257,6 +288,20 @@ module pfe_flit_model
     req_cycle[longint'(e_req_addr)] = cycle;
     reads_seen++;
     outstanding++;
+
+    // Beats placed by a test around the cycle of this read
+    if (drop_cycle[tag] == cycle - 1) begin
+      drops_before_read++;
+      $display("flit: dropped beat on tag %0d in cycle %0d, east read of line 0x%011h on that tag in cycle %0d",
+               tag, cycle - 1, e_req_addr, cycle);
+    end
+    if (early_cycle[tag] == cycle) begin
+      if (early_line[tag] != longint'(e_req_addr))
+        fail($sformatf("early beat on tag %0d carried line 0x%011h, east read is of line 0x%011h", tag,
+                       early_line[tag], e_req_addr));
+      reads[tag].sent[early_half[tag]] = 1;
+      early_beats++;
+    end
   endfunction
 
   // ==========================================================================
@@ -266,6 +311,36 @@ module pfe_flit_model
   function automatic bit pick_injection(longint when);
     int tag;
     int half;
+    while (placed.size() > 0 && placed[0].cycle < when)
+      void'(placed.pop_front());
+    if (placed.size() > 0 && placed[0].cycle == when) begin
+      tag  = placed[0].tag;
+      half = placed[0].half;
+      if (placed[0].early) begin
+        next_valid       = 1;
+        next_tag         = 6'(tag);
+        next_beat        = 1'(half);
+        next_data        = line_beat(placed[0].line, half, version_of(placed[0].line));
+        early_cycle[tag] = when;
+        early_half[tag]  = half;
+        early_line[tag]  = placed[0].line;
+      end else begin
+        schedule_poison(tag, half);
+      end
+      void'(placed.pop_front());
+      return 1;
+    end
+
+    // A copy of a landed half right after its read completed, in the cycle
+    // in which a waiting lookup may give the tag to a new read
+    if (repeat_complete > 0)
+      foreach (reads[index])
+        if (!reads[index].valid && released[index] == when - 1) begin
+          repeat_complete--;
+          send_poison(index, repeat_half_next, completed_line[index]);
+          repeat_half_next = 1 - repeat_half_next;
+          return 1;
+        end
     if (stray_far > 0 && tag_limit() < 64) begin
       tag = random.range(tag_limit(), 63);
       stray_far--;
@@ -301,10 +376,15 @@ module pfe_flit_model
   endfunction
 
   function automatic void schedule_poison(int tag, int half);
-    next_valid = 1;
-    next_tag   = 6'(tag);
-    next_beat  = 1'(half);
-    next_data  = poison_beat(reads[tag].valid ? reads[tag].line : longint'(random.next()), half);
+    send_poison(tag, half, reads[tag].valid ? reads[tag].line : longint'(random.next()));
+  endfunction
+
+  function automatic void send_poison(int tag, int half, longint unsigned line);
+    next_valid      = 1;
+    next_tag        = 6'(tag);
+    next_beat       = 1'(half);
+    next_data       = poison_beat(line, half);
+    drop_cycle[tag] = cycle + 1;
     strays_sent++;
   endfunction
 
@@ -349,8 +429,9 @@ module pfe_flit_model
     if (rule_off)
       pass_old_beat(choice, choice_half);
     if (reads[choice].sent[0] && reads[choice].sent[1]) begin
-      reads[choice].valid = 0;
-      released[choice]    = when;
+      reads[choice].valid    = 0;
+      released[choice]       = when;
+      completed_line[choice] = reads[choice].line;
       complete_cycle[reads[choice].line] = when;
       outstanding--;
     end
