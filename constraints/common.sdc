@@ -39,11 +39,10 @@ if {$test_mode_value eq "1"} {
 }
 
 # scan_en selects the scan input of every flop and the test enable of every
-# clock gate. It is free in the shift mode, where it changes, and in the
-# flow. The functional, MBIST and capture modes hold it at 0, because it
-# stays 0 through each of them. It is never held at 1, because OpenSTA
-# passes no rising edge through an ICG whose SE is held at 1 and the
-# registers behind the clock gates would be left unclocked.
+# clock gate. It is free in the shift mode, because it changes between
+# shift and capture at the shift rate, and in the flow. The functional,
+# MBIST and capture modes hold it at 0, because it stays 0 through each of
+# them.
 if {$scan_en_value ne ""} {
     set_case_analysis $scan_en_value [get_ports scan_en]
 }

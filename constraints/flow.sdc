@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Functional clocking with scan_en free, as in the shift mode, so that the
-# flow times the registers behind clock gates, the shift paths and the
-# scan_en tree.
+# flow times the shift paths and the scan_en tree beside the functional
+# paths.
 set clk_period      1111
 set test_mode_value 0
 set scan_en_value   ""
