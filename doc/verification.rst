@@ -257,6 +257,17 @@ closure of ``w_req_ready`` that lasts 64 cycles while nothing is open, and
 ends with ``w_req_ready`` high again, is counted as one test. A reset cuts a
 closure without a count.
 
+A memory test on an idle block must keep ``w_req_ready`` low for 1,289
+cycles, one cycle either way. This is the time for which ``mbist_hold`` is
+high in the steps of Gauja-PFE Test Logic, section 2.2: the cycle in which
+the request is taken, the 3 cycles before ``core_idle`` is trusted, the
+1,284 cycles of the March elements and their drain, and the cycle of
+``mbist_clear``. The walk covers the 128 rows of the largest macro whatever
+the size of the others, so the length does not depend on the macro. The
+port may follow ``mbist_hold`` by a cycle at either end. The length is
+checked on every test of an idle block, in the mbist, mbist_fault and tap
+runs.
+
 5 Runs
 ======
 
@@ -321,9 +332,9 @@ numbered in the Gauja-PFE Design Review.
        together in mid-traffic and during a memory test (R7)
    * - test=mbist
      - a memory test on an idle block after remote writes to buffered
-       lines, then traffic (R4, R7), a test requested in mid-traffic, a test
-       requested while the host holds responses in staging (S5), and rst_n
-       during a test (R7)
+       lines, with the length of section 4, then traffic (R4, R7), a test
+       requested in mid-traffic, a test requested while the host holds
+       responses in staging (S5), and rst_n during a test (R7)
    * - test=mbist_fault,sram_fault=u_staging_ram2 and
        test=mbist_fault,sram_fault=u_tag_ram1
      - a fault in one macro, whose fail flag alone must be set
@@ -650,9 +661,10 @@ copy placement            round trip of 10 cycles       returns      reuse edge
 ========================  ============================  ===========  ========================
 
 The mutation check of the sign-off run left three mutants alive in its run
-fn1. The checks below were added or extended for them. Each mutant was
-applied by hand to a scratch copy of the RTL outside the repository, and
-the bench was seen to fail on it as given and to pass on the design.
+fn1, and a later run one more in pfe_mbist. The checks below were added or
+extended for them. Each mutant was applied by hand to a scratch copy of the
+RTL outside the repository, and the bench was seen to fail on it as given
+and to pass on the design.
 
 .. list-table::
    :header-rows: 1
@@ -682,6 +694,13 @@ the bench was seen to fail on it as given and to pass on the design.
      - predicted line (section 7.3)
      - config
      - no speculative read
+   * - bit 2 of ``address`` inverted in ``address == 7'd0`` of pfe_mbist,
+       so both descending elements end at row 4
+     - rows 0 to 3 of every macro miss elements M3 and M4, and the ports
+       open 16 cycles early
+     - memory test length (section 4)
+     - mbist
+     - memory test closed
 
 The two mutants of pfe_rsp_sched were first caught by a round-robin check,
 which required exactly one line of every other head between two lines of
@@ -790,3 +809,8 @@ The points below are not checked by the bench.
   and u_tag_ram1, which only a fault in each macro would show.
 - Scan shift and capture. ``scan_en`` stays 0, and ``test_mode`` is 1
   only for the shifts of section 6.3.
+- The rows and order of the March accesses. The bench sees the memory test
+  only through the TAP status and the closure of ``w_req_ready``, so an
+  element that visits wrong rows in the right number of cycles passes. The
+  accesses on each macro port are counted by the MBIST summary of
+  Gauja-PFE Test Logic, section 5.5.

@@ -587,14 +587,22 @@ module gauja_pfe_tb;
     end
   endtask
 
-  // One test on an idle block, timed from Update-DR to the reopened port
+  // One test on an idle block, timed from Update-DR to the reopened port.
+  // The ports are closed for as long as mbist_hold is high. w_req_ready may
+  // follow mbist_hold by a cycle at either end, so one cycle either way is
+  // accepted.
   task automatic memory_test(output longint length, output logic [15:0] status);
-    int prior;
+    int     prior;
+    longint closed_for;
     prior = closures;
     tap.request_test();
     wait_test_end(60000, status);
     wait_closure(prior, 2000);
-    length = closure_end - tap.start_update_cycle;
+    length     = closure_end - tap.start_update_cycle;
+    closed_for = closure_end - closure_start;
+    if (closed_for < HOLD_CYCLES - 1 || closed_for > HOLD_CYCLES + 1)
+      bench_fail($sformatf("memory test closed the ports for %0d cycles from cycle %0d, expected %0d +/- 1",
+                           closed_for, closure_start, HOLD_CYCLES));
     model.raise_all_floors();
   endtask
 

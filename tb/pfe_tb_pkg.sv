@@ -60,6 +60,11 @@ package pfe_tb_pkg;
   localparam int STATUS_FAIL    = 3;
   localparam int MACROS         = 11;
 
+  // mbist_hold on an idle block: the taken request, the wait for core_idle,
+  // the March elements with their drain, and mbist_clear
+  localparam int MARCH_CYCLES   = 1284;
+  localparam int HOLD_CYCLES    = 1 + 3 + MARCH_CYCLES + 1;
+
   typedef enum logic [3:0] {
     TLR, RTI, SEL_DR, CAP_DR, SH_DR, EX1_DR, PAUSE_DR, EX2_DR, UPD_DR,
     SEL_IR, CAP_IR, SH_IR, EX1_IR, PAUSE_IR, EX2_IR, UPD_IR
