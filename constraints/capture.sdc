@@ -2,6 +2,8 @@
 # capture.sdc                Scan capture mode constraints
 # ============================================================================
 
+# scan_en falls in the slow cycle before the first capture edge and rises
+# after the last, so it is 0 at every edge at the capture period
 set clk_period      1111
 set test_mode_value 1
 set scan_en_value   0
