@@ -457,21 +457,22 @@ tck         0                  0
 clk         10,000 ps period   1,111 ps period
 ==========  =================  ====================
 
-Every chain shifts on the rising edge of ``clk``. The scan inputs are
-applied within 40% of the period after the rising edge, and the scan
-outputs are valid from 60% of the period until the next rising edge.
-``scan_en`` is held constant in every timing mode, so its own changes are
-not timed. It must change only while ``clk`` is low, after the falling
-edge, in a cycle at the shift period.
+Every chain shifts on the rising edge of ``clk``. The scan inputs and
+``scan_en`` are applied within 40% of the period after the rising edge,
+and the scan outputs are valid from 60% of the period until the next
+rising edge. ``scan_en`` changes between shift and capture in a cycle at
+the shift period. The shift mode times its paths to every SE pin and to
+the test enable of every clock gate with that budget, and the capture mode
+holds it at 0. @SCAN_EN_FIGURES@
 
 The tdo register at the head of chain 0 takes ``scan_in[0]`` on the falling
 edge, half a cycle before the first rising-edge flop takes it from there,
 so it adds no shift cycle and chain 0 has one shift cycle fewer than it
-has flops. Because ``scan_en`` changes after the falling edge, this flop
-loads the ``scan_in[0]`` value of the first capture cycle. It captures its
-functional input on every falling edge while ``scan_en`` is 0, and the
-capture on the falling edge after the last capture edge is the first bit
-that it shifts on.
+has flops. Because ``scan_en`` changes before the falling edge, this flop
+captures its functional input from the falling edge of the first capture
+cycle, and the falling edge of the first unload cycle loads it with
+``scan_in[0]`` again before its last capture is shifted on. Its captures
+are therefore not observed at ``scan_out``.
 
 5.3 Chain definitions
 ---------------------

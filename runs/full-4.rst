@@ -239,7 +239,7 @@ before the ECO is +13.0 ps against -5.9 ps in ``full-2``, and the wire
 part of the estimate is pessimistic on all of the 20 worst endpoints. It
 does not yet make the estimate pessimistic on every endpoint (section 3),
 and the design that it gives has 0.04 ps of hold at SS and 3.4 ps at FF,
-against 14.7 ps and 7.8 ps on the released database. The issue asks for
+against 14.7 ps and 7.8 ps on the released database. The target asks for
 hold at FF no worse than before, so the change was not taken into the
 main line, and the released database stays that of run ``eco-5``. The
 change and the views of this run are on the branch ``full4`` (commits

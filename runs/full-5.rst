@@ -212,7 +212,7 @@ above their extraction, as variant A of run ``full-4`` had shown on the
 same kind of paths. The cost is the repair at global routing, which
 worked from -134.2 ps instead of -95.6 ps and resized three times as many
 cells, and a design that routed 45.5 ps above the flow's estimate of the
-worst path (+3.85 ps). The issue asks for an estimate that is no longer
+worst path (+3.85 ps). The aim was an estimate that is no longer
 optimistic; a smaller capacitance step would give some of that margin
 back, but was not tried.
 
@@ -310,7 +310,7 @@ drc5-seed2   2     49       0               44,492 in 16 rules
 8 Outcome
 =========
 
-The change does what issue 8 asks of the flow. The global-route estimate
+The change does what was asked of the flow. The global-route estimate
 is pessimistic on all 20 worst register endpoints (section 5), setup at
 SS is +45.5 ps without any ECO swap, and hold is better than on the
 released database in every mode and corner, +9.7 ps at FF against +7.8
