@@ -277,7 +277,12 @@ line is found either in the table or valid in the buffer, never in neither.
 
 A return beat whose tag names no valid entry, or whose beat has already
 landed, is dropped and counted in DROPPED_BEATS. It writes nothing. Every
-beat, dropped or not, earns a return credit.
+beat, dropped or not, earns a return credit. A beat is matched in the
+cycle after it was at the port, when the entry that the lookup of its own
+cycle allocated is already valid but its read is only now at the port.
+That entry is masked from the match, as in the merge compare, so such a
+beat is dropped too, whether the entry was free or given out again at the
+edge of its completion.
 
 The table size follows from the round trip. Let R be the number of cycles
 from the cycle in which ``e_req_valid`` is high to the first return beat
