@@ -411,6 +411,10 @@ The lookup model leaves out the items below, each for the reason given.
   message model checks the credits.
 - The landing register. A beat is written in the cycle in which it is
   chosen, which is the same as an earlier arrival.
+- Stray and repeated beats. The lookup model chooses only beats of valid
+  entries whose half has not landed, so it cannot show a beat taken by an
+  entry that the lookup of the beat's own cycle at the port allocated. The
+  testbench places such beats (Gauja-PFE Verification, section 7.6).
 - The 128 B grouping of copies. Each 64 B read is chosen and copied on its
   own, in two cycles from choice to the end of its copy. In the design a
   choice reads four rows, the second and fourth ending a copy, so a held
