@@ -85,35 +85,36 @@ reason = "DLLx1 lockup latches between clock trees on the scan chains"
 # Crossings
 # ----------------------------------------------------------------------------
 
-# Capture mode: test_mode bypasses the reset synchroniser and clocks the TAP
-# registers from clk through the test clock multiplexer. tck is stopped and
-# the tester holds rst_n, trst_n and tdi for the capture pulse, so these
-# paths carry no asynchronous event. They are left to the scan simulation.
+# Shift and capture modes: test_mode bypasses the reset synchroniser and
+# clocks the TAP registers from clk through the test clock multiplexer. tck
+# is stopped and the tester holds rst_n, trst_n and tdi through shift and
+# capture, so these paths carry no asynchronous event. They are left to the
+# scan simulation.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "u_test_access.u_tap.state"]
-modes  = ["capture"]
-reason = "test_mode routes rst_n straight to the clears and stops tck, so the tester holds both through capture"
+modes  = ["shift", "capture"]
+reason = "test_mode routes rst_n straight to the clears and stops tck, so the tester holds both through shift and capture"
 
 [[crossing]]
 scheme = "other"
 from   = ["tdi"]
 to     = ["u_test_access.u_tap.dr_shift", "u_test_access.u_tap.ir_shift"]
-modes  = ["capture"]
-reason = "the TAP shift registers are clocked by clk in test mode, and the tester holds tdi through capture"
+modes  = ["shift", "capture"]
+reason = "the TAP shift registers are clocked by clk in test mode, and the tester holds tdi through shift and capture"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_test_access.u_tap.tap_enable"]
-modes  = ["capture"]
-reason = "the TAP controller's flops stay on tck, which is stopped in capture, so they are static"
+modes  = ["shift", "capture"]
+reason = "the TAP controller's flops stay on tck, which is stopped in shift and capture, so they are static"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_test_access.u_tap.tdo_data"]
 to     = ["tdo"]
-modes  = ["capture"]
-reason = "tdo is not observed during capture"
+modes  = ["shift", "capture"]
+reason = "tdo is not observed during shift and capture"
 
 # Functional and MBIST modes
 [[crossing]]
