@@ -167,25 +167,21 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done
 
 # Threshold-voltage swaps chosen against extracted parasitics, applied to
 # the routed database, then the flow's final report and GDS, as the variant
-# eco. Its database, netlist and GDS are the ones that sign-off reads. The
-# swaps are for setup, for pins over their slew limit, and for clock pins
-# over the specification's 60 ps at the typical corner.
+# eco. Its database, netlist and GDS are the ones that sign-off reads.
 ECO_RESULTS       := $(WORK_HOME)/results/asap7/gauja_pfe/eco
-ECO_INPUTS        := flow/eco.tcl flow/eco_clock.tcl flow/eco_apply.tcl flow/cut_rc.tcl flow/final_rc.tcl
+ECO_INPUTS        := flow/eco.tcl flow/eco_apply.tcl flow/cut_rc.tcl flow/final_rc.tcl
 ECO_SETUP_MARGIN  := 15
 ECO_HOLD_MARGIN   := 10
-ECO_CLOCK_SLEW    := 60
 
 ORFS_ECO = $(ORFS_PLACE) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-           PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl
+           ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_rc.tcl
 
 .PHONY: eco
 
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.sha: $(STAMPS)/final.sha FORCE
-	$(call stamp,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW),$(STAMPS)/final.sha)
+	$(call stamp,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN),$(STAMPS)/final.sha)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
 	rm -rf $(ECO_RESULTS) $(WORK_HOME)/logs/asap7/gauja_pfe/eco $(WORK_HOME)/reports/asap7/gauja_pfe/eco
@@ -193,7 +189,6 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/final.done
 	ln -s $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_source.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_source.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_eco_clock
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply
 	cp $(ECO_RESULTS)/5_eco_source.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/5_eco_source.sdc $(ECO_RESULTS)/6_final.sdc

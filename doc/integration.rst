@@ -634,10 +634,13 @@ Every chain shifts on the rising edge of ``clk``. The scan inputs and
 ``scan_en`` are applied within 40% of the period after the rising edge,
 and the scan outputs are strobed from 60% of the period. ``scan_en``
 changes between shift and capture in a cycle at the shift period, and the
-shift mode times it with that budget. @SCAN_EN_FIGURES@ The tdo register
-at the head of chain 0 captures on the falling edge, after ``scan_en`` has
-fallen, and its captures are not observed at ``scan_out`` (Gauja-PFE Test
-Logic, section 5.2). ``test_mode`` is set before the first shift and changed only
+shift mode times it with that budget, so it must change between the
+rising edge of ``clk`` and 4,000 ps after it. In run ``full-7`` its paths
+met setup by at least +709.5 ps and hold by at least +16.4 ps at SS, TT
+and FF (Gauja-PFE Test Logic, section 5.2). The tdo register at the head
+of chain 0 captures on the falling edge, after ``scan_en`` has fallen, and
+its captures are not observed at ``scan_out``. ``test_mode`` is set before
+the first shift and changed only
 while ``clk`` and ``tck`` are both low, because it selects the clock of
 the TAP registers in a multiplexer that is not glitch-free. In
 ``test_mode`` the tester drives the reset of the clk domain through

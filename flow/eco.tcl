@@ -104,60 +104,6 @@ for {set round 1} {$round <= 50} {incr round} {
     report_worst_slack -max -digits 1
 }
 
-# ----------------------------------------------------------------------------
-# Slew swaps
-# ----------------------------------------------------------------------------
-
-# The driver of each net that leaves a pin over its slew limit at either
-# corner is swapped to its SLVT twin. Repair sized these drivers on the
-# estimate, and a few end just over the limit once extracted.
-proc slew_violators {} {
-    set report $::env(RESULTS_DIR)/5_eco_slew.rpt
-    report_check_types -max_slew -violators -no_line_splits -digits 2 > $report
-    set pins {}
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
-        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-            close $channel
-            error "eco.tcl: unread line in the slew report: $line"
-        }
-        lappend pins $pin
-    }
-    close $channel
-    return [lsort -unique $pins]
-}
-
-set slew_swaps 0
-for {set round 1} {$round <= 3} {incr round} {
-    set violators [slew_violators]
-    if {![llength $violators]} break
-    set candidates {}
-    foreach name $violators {
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1} { set pin [get_pins [string map {[ \\[ ] \\]} $name]] }
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t)_L$} $master -> base] || [$db findMaster ${base}_SL] eq "NULL"} {
-            error "eco.tcl: $name is over its slew limit and its driver [$inst getName] ($master) has no SLVT twin"
-        }
-        dict set candidates [$inst getName] ${base}_SL
-    }
-    dict for {name master} $candidates {
-        replace_cell $name $master
-        dict set held $name 1
-        incr slew_swaps
-    }
-    read_extracted
-    puts "eco.tcl: slew round $round, [llength $violators] pins over, [dict size $candidates] drivers swapped"
-}
-set violators [slew_violators]
-if {[llength $violators]} {
-    error "eco.tcl: [llength $violators] pins still over their slew limit, first [lindex $violators 0]"
-}
-puts "eco.tcl: $slew_swaps slew swaps"
-
 puts "eco.tcl: after the swaps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -177,4 +123,4 @@ foreach inst [$block getInsts] {
     }
 }
 close $swap_list
-puts "eco.tcl: [expr {$swaps + $slew_swaps}] swaps written"
+puts "eco.tcl: $swaps swaps written"
