@@ -31,6 +31,7 @@ full-3            routing, killed     -3.5      -9.6       n/a       0          
 full-4            GDS (ECO)           +24.6     0.0        +0.04     0             0      11,224      full-4
 full-5            GDS (ECO)           +45.5     0.0        +9.7      0             0      11,236      full-5
 full-6            GDS (ECO)           +45.5     0.0        +9.7      0             0      11,236      full-6
+full-7            GDS (ECO)           +23.1     0.0        +7.9      0             0      11,219      full-7
 ================  ==================  ========  =========  ========  ============  =====  ==========  ============
 
 For ``synth-ift`` the area is Yosys's cell area at IFT_ENTRIES 48. For
@@ -60,7 +61,10 @@ on a lower bound there (record ``full-5``). Its figures are given as for
 ``full-4``. It was made on the branch ``full5``, which was merged into the
 main line at commit 91dab3a, so its ECO database is the final database. Run
 ``full-6`` rebuilt it from an empty build folder on commit 91dab3a with
-the same result (record ``full-6``).
+the same result (record ``full-6``). Run ``full-7`` is the first layout of
+the return-beat and ``scan_en`` repairs, from an empty build folder, with
+its figures given as for ``full-4``. Its sign-off fails on two slews
+(record ``full-7``).
 
 2 Sign-off runs
 ===============

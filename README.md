@@ -20,48 +20,37 @@ it with the congestion map and the layout without the power grid.
 
 ## Status
 
-The whole `signoff run` on the final database gave **SIGNOFF PASS** in all
-four modes at SS, TT and FF (run `full-5` on commit efe7358 of the branch
-`full5`, 29 groups passed, the rest not applicable, recorded with
-`--record`). `make signoff` with the release
-bars on the same design inputs gave **SIGNOFF PASS** again with the rebuilt
-and record checks, and every own check, the timing-model check and each
-self-test passed (run `full-5-release`, 38 min, and run `full-6-release`
-from an empty build folder), so the block is signed off
-by the project's rule, which asks for the sign-off pass and every own
-check. `signoff/pending` is empty. RTL freeze is declared at commit 2ebc0a5
-and the outline is fixed at a die of 212.22 x 106.11 um (377 rows).
+The main line is not signed off. It carries two repairs made after
+Release 1.1, which is still the signed-off hand-off.
 
-The final database is that of flow run `full-5` (`runs/full-5.rst`). Its
-global-route stage estimates on its own layer values (`flow/grt_rc.tcl`,
-the M2 and M3 resistances x1.6 and the extraction rules' dense M2 and M3
-capacitances), which made the estimate pessimistic on all 20 worst
-register endpoints, by 13.9 to 41.4 ps, where that of run `full-2` had been
-optimistic by up to 42 ps (`runs/grt-route-split.rst`). The stage then
-repairs hold once more at the fast corner on a lower bound of the wire
-parasitics (`flow/hold_rc.tcl`, `flow/grt_hold.tcl`), so that the
-pessimistic estimate does not leave short paths such as the scan inputs
-without hold margin. Routed and extracted, setup at SS is +45.5 ps in the
-functional, MBIST and capture modes, and the ECO stage `make eco`, which
-swaps the cells of every path under 15 ps at SS to SLVT, found none to
-swap. Hold is +9.7 ps at FF and +31.6 ps at SS. The capture-mode path from
-`scan_in[0]` to the SI pin of the chain-0 head is closed by a setup-only
-false path from the scan inputs to the SI pins that they drive
-(`constraints/capture.sdc`), which the capture-mode netlist simulation
-`own-capture` proves.
+- The in-flight table drops a return beat that was at the port in the
+  cycle in which the lookup allocated its tag's entry, because that read is
+  sent only in the next cycle (Gauja-PFE Specification, section 4.2). The
+  testbench places such beats on both sides of the allocation edge
+  (Gauja-PFE Verification, section 7.6).
+- `scan_en` is timed in the shift mode with 40% of the shift period, as the
+  locked limits ask, and the flow gives its paths the same time and repairs
+  their hold at global routing. The tester's window for `scan_en` is given
+  in the Gauja-PFE Test Logic, section 5.2.
 
-Run `full-5` took synthesis, floorplan, placement and the clock tree from
-run `full-2`, whose content stamps its inputs left unchanged, and made
-global and detailed routing, the final stage and the ECO stage afresh,
-then the views, and `make signoff NUM_CORES=12 FLOW_CPUS=0-11` with
-`OWN_CPUS=12-14 OWN_JOBS=3` and `--record`. Run `full-6` then made
-`make signoff` with the release bars on commit 91dab3a in a checkout with
-an empty build folder, in 4 h 44 min. Every stage came out as in runs
-`full-2` and `full-5` (the earlier databases, the final netlist and DEF,
-the LEF and Liberty views byte-identical, the GDS equal by a layout
-compare), and it gave **SIGNOFF PASS** with 30 groups, the rebuilt and
-record checks included, with every figure as in run `full-5-release`
-(`runs/full-6.rst`).
+The RTL was frozen at commit 2ebc0a5 and changed once after that, by the
+first repair (commit 58c01a8). The outline is fixed at a die of 212.22 x
+106.11 um (377 rows).
+
+Run `full-7` laid out the repaired design from an empty build folder in
+3 h 17 min (`runs/full-7.rst`). Setup at SS is +28.6 ps, hold at FF +7.9
+ps, and the paths from `scan_en` meet setup by +709.5 ps and hold by +16.4
+ps at every corner. Sign-off fails on two slews. The clock pins of tracker
+slot 20's gated clock reach 63.3 ps at TT against 60 ps, and up to 24 loads
+of one net that a BUFx10 from the placement repair drives 96 of reach 340
+ps at FF against 320 ps. Both come from wire spread over about 20 um, and
+SLVT swaps on the routed database did not bring them under. They stand in
+`signoff/pending`, beside the rebuilt and record checks, because the
+committed views and recorded figures are still those of Release 1.1. The
+shift mode's test-mode crossings, which `scan_en` now reaches, are listed
+and pass (run `full-7-check`). Both slews need a change at placement or in
+the clock tree and a new layout, and the release then needs `make signoff`
+with the release bars from an empty build folder.
 
 ## Release 1.1
 
@@ -76,8 +65,13 @@ ones) and the record check (22 of 22 figures) included
 (`runs/reports/signoff-full-6-release.txt`). The earlier release run
 `full-5-release` on commit d43bae8 of the branch `full5`, which differs
 from 91dab3a only in the README, run records and a report excerpt, gave
-the same. The commits after 91dab3a change only documents, run records and
-report excerpts.
+the same. The main line after 91dab3a carries the repairs of the Status
+section, which Release 1.1 lacks. In Release 1.1 a stray return beat, or a
+copy of a landed half, that reaches the port in the cycle before the
+`e_req_valid` of its tag's next read is taken as that read's data, and its
+sign-off held `scan_en` constant in every mode, so that its tester must
+change `scan_en` only while `clk` is low, after the falling edge, in a
+cycle at the shift period.
 
 Release 1.0 was commit f1e68a1, on the database of run `eco-5` (the ECO
 of run `full-2`, 192 cells swapped to SLVT, setup +19.2 ps at SS, hold
@@ -117,8 +111,9 @@ Open:
   at global routing resized 1,464 cells, 1,265 of them to SLVT. A smaller
   capacitance step would give some of that back and was not tried.
 
-To rebuild the release from a clean checkout, run `make signoff NUM_CORES=12
-FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3 SIGNOFF_FLAGS=--release`. Run
+To rebuild Release 1.1, check out commit 91dab3a and run `make signoff
+NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3
+SIGNOFF_FLAGS=--release` with an empty build folder. Run
 `full-6` took 4 h 44 min: 36 min from synthesis to the clock tree, 3 h 9
 min of global and detailed routing, 8 min for the final stage, 10 min of
 ECO, 9 min of chains and views, and 33 min for the sign-off run beside
@@ -126,40 +121,43 @@ the own checks.
 
 ## Targets and results
 
-Each figure names the run that gave it. Sign-off runs write
-`build/signoff/NAME`, and flow runs have records in `runs/`. Timing is at
-the corner and in the mode named, with extracted parasitics.
+Each figure names the run that gave it. The result column is that of
+Release 1.1, and the last column that of run `full-7`, the first layout of
+the main line since the return-beat and `scan_en` repairs, which is not
+signed off. Sign-off runs write `build/signoff/NAME`, and flow runs have
+records in `runs/`. Timing is at the corner and in the mode named, with
+extracted parasitics.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup at SS +45.5 ps in func, MBIST and capture, +468.1 ps in shift; flow estimate +3.85 ps at global route | `full-5` |
-| Setup margin after the ECO (aim) | >= +10 ps at SS | +45.5 ps, with no cell to swap | `full-5` |
-| Hold, all modes and corners | >= 0, no worse than before the ECO | +9.7 ps at FF in every mode, +31.6 ps at SS (Release 1.0: +7.8 ps at FF) | `full-5`, `eco-5` |
-| Cells | about 50,000 | 48,204 synthesized, 56,397 final | `full-2`, `full-5` |
-| Response beats per kcycle | >= 999 | 1,000 (strided 1,000) | `full-5` |
-| East reads per kcycle | >= 499 | 500 (strided 500) | `full-5` |
-| Request to east | <= 6 cycles | 4 | `full-5` |
-| Return to response | <= 8 cycles | 6 | `full-5` |
-| MBIST through the TAP | <= 19,999 cycles | 1,311 (bench), 2,070 with the status polls (own check on the final netlist) | `full-5` |
-| Line and branch coverage | >= 90% | 100%, 100% | `full-5` |
-| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `full-5` |
-| Crossings | every crossing listed | 15 of 15 | `full-5` |
-| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | `full-5` |
-| Equivalence | proved | 6 of 6 | `full-5` |
-| Utilization | 53% +- 1 | 53.09% | `full-5` |
-| Die area | 22,518 to 22,519 um2 | 22,518.66 um2 (212.22 x 106.11 um) | `full-5` |
-| SLVT share | <= 28% | 2.79% | `full-5` |
-| Scan chains | 16, within one flop | 16 of 605 or 606 flops, 816 lockup latches | `full-5` |
-| Scan shift and capture on the final netlist | pass | 16 of 16 chains; capture unchanged with the scan inputs toggling | `full-5` |
-| Port skew and clock slew | sign-off's bounds | port skew 23.8 ps (SS), clock-pin slew 52.0 ps (TT) | `full-5` |
-| Slew, capacitance | Liberty's | met | `full-5` |
-| Static IR drop | <= 2.4% | VSS 1.83%, VDD 1.76% | `full-5` |
-| Power | reported | 41.3 mW at TT on the workload, macros at 2.0 mW each | `full-5` |
-| Routing, LVS | clean | clean | `full-5` |
-| DRC | no rule beyond a stock block's | 0 judged markers on 49 windows in each of three draws, 111 distinct windows of 242 | `full-5`, `drc5-seed1`, `drc5-seed2` |
-| Own checks on the final netlist | pass | chains, utilization, SLVT, scan, capture, four-state, MBIST (11 of 11 faults named) pass, and each self-test fails its broken input | `full-5`, `full-5-release` |
-| Timing models against flat timing | within 5 ps or 2% | 4,191 of 4,191 arcs a corner at 10 and 40 fF, worst 1.84 ps (TT) | `full-5`, `full-5-release` |
-| Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups, from an empty build folder | `full-6-release`, `full-5-release` |
+| Target | Limit | Result | Run | Main line, run `full-7` (not signed off) |
+|---|---|---|---|---|
+| Clock | 900 MHz (1.111 ns) | setup at SS +45.5 ps in func, MBIST and capture, +468.1 ps in shift; flow estimate +3.85 ps at global route | `full-5` | setup at SS +28.6 ps in func, MBIST and capture, +381.3 ps in shift; flow estimate +2.15 ps at global route |
+| Setup margin after the ECO (aim) | >= +10 ps at SS | +45.5 ps, with no cell to swap | `full-5` | +28.6 ps, with no cell to swap |
+| Hold, all modes and corners | >= 0, no worse than before the ECO | +9.7 ps at FF in every mode, +31.6 ps at SS (Release 1.0: +7.8 ps at FF) | `full-5`, `eco-5` | +9.2 ps at FF in func and MBIST, +7.9 ps in shift and capture, +24.7 ps at SS |
+| Cells | about 50,000 | 48,204 synthesized, 56,397 final | `full-2`, `full-5` | 48,204 synthesized, 56,557 final |
+| Response beats per kcycle | >= 999 | 1,000 (strided 1,000) | `full-5` | 1,000 (strided 1,000) |
+| East reads per kcycle | >= 499 | 500 (strided 500) | `full-5` | 500 (strided 500) |
+| Request to east | <= 6 cycles | 4 | `full-5` | 4 |
+| Return to response | <= 8 cycles | 6 | `full-5` | 6 |
+| MBIST through the TAP | <= 19,999 cycles | 1,311 (bench), 2,070 with the status polls (own check on the final netlist) | `full-5` | 1,311 (bench), 2,070 with the status polls |
+| Line and branch coverage | >= 90% | 100%, 100% | `full-5` | 100%, 100% |
+| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `full-5` | 96.7% (29 of 30) with the bench of commit e218fe0, control 100%; 100% with the MBIST length check (run `full-7-check`) |
+| Crossings | every crossing listed | 15 of 15 | `full-5` | func, MBIST and capture listed; 4 test-mode crossings unlisted in shift, listed since (run `full-7-check`) |
+| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | `full-5` | 24 of 24 |
+| Equivalence | proved | 6 of 6 | `full-5` | 6 of 6 |
+| Utilization | 53% +- 1 | 53.09% | `full-5` | 53.02% |
+| Die area | 22,518 to 22,519 um2 | 22,518.66 um2 (212.22 x 106.11 um) | `full-5` | 22,518.66 um2 |
+| SLVT share | <= 28% | 2.79% | `full-5` | 2.21% |
+| Scan chains | 16, within one flop | 16 of 605 or 606 flops, 816 lockup latches | `full-5` | 16 of 605 or 606 flops, 852 lockup latches |
+| Scan shift and capture on the final netlist | pass | 16 of 16 chains; capture unchanged with the scan inputs toggling | `full-5` | 16 of 16 chains; capture unchanged with the scan inputs toggling |
+| Port skew and clock slew | sign-off's bounds | port skew 23.8 ps (SS), clock-pin slew 52.0 ps (TT) | `full-5` | port skew 49.9 ps (SS); clock-pin slew 63.3 ps (TT), over 60 ps on 7 pins |
+| Slew, capacitance | Liberty's | met | `full-5` | over 320 ps on up to 24 loads of one net (340.0 ps at FF) |
+| Static IR drop | <= 2.4% | VSS 1.83%, VDD 1.76% | `full-5` | VDD 1.79%, VSS 1.65% |
+| Power | reported | 41.3 mW at TT on the workload, macros at 2.0 mW each | `full-5` | 41.2 mW at TT |
+| Routing, LVS | clean | clean | `full-5` | clean |
+| DRC | no rule beyond a stock block's | 0 judged markers on 49 windows in each of three draws, 111 distinct windows of 242 | `full-5`, `drc5-seed1`, `drc5-seed2` | 0 judged markers on 49 windows |
+| Own checks on the final netlist | pass | chains, utilization, SLVT, scan, capture, four-state, MBIST (11 of 11 faults named) pass, and each self-test fails its broken input | `full-5`, `full-5-release` | pass, and each self-test fails its broken input |
+| Timing models against flat timing | within 5 ps or 2% | 4,191 of 4,191 arcs a corner at 10 and 40 fF, worst 1.84 ps (TT) | `full-5`, `full-5-release` | 4,191 of 4,191 arcs a corner, worst 2.09 ps (TT) |
+| Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups, from an empty build folder | `full-6-release`, `full-5-release` | not run |
 
 ## Tools
 
@@ -174,7 +172,7 @@ checker (`apt-get install rumur`).
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min (1,186 s in a trial of commit 2ccbfa0 on 15 CPUs) |
-| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | 4 h 44 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3` from an empty build folder (run `full-6`): 3 h 52 min of flow to the final stage, 2 h 36 min of it in detailed routing, 10 min of ECO, 9 min of chains and views, and 33 min for the sign-off run beside the own checks |
+| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | 3 h 17 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3` from an empty build folder (run `full-7`): 2 h 37 min of flow to the final stage, 1 h 31 min of it in detailed routing, about 15 min of ECO, chains and views, and 26 min for the sign-off run beside the own checks; run `full-6` of Release 1.1 took 4 h 44 min, 2 h 36 min of it in detailed routing |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min (10.5 min in run `full-5`) |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
 | `make views-check` | each Liberty model and its minimum model against flat timing at its corner, clock-to-output at 10 and 40 fF, the corners side by side | 16 min on three CPUs (run `model-8`) |
