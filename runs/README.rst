@@ -144,6 +144,19 @@ full-6-release  ``make signoff`` on commit 91dab3a with         SIGNOFF PASS: 30
 drc5-seed1      drc on the GDS of ``full-5``, ``--seed 1``      pass, 0 judged markers on 49 windows
 drc5-seed2      drc on the GDS of ``full-5``, ``--seed 2``      pass, 0 judged markers on 49 windows; 111
                                                                 distinct windows in the three draws
+func1           lock, design, bench, coverage, mutants on the   pass, 29 of 30 mutants caught: mutant 30 of
+                repaired RTL with the returns cases (folder     pfe_mbist (descending elements ending at row
+                outside the build)                              4) survived, which led to the memory-test
+                                                                length check of the bench
+full-7          ``make signoff`` on commit e218fe0 in a         SIGNOFF FAIL: 25 groups pass; clocks (63.3 ps at
+                checkout with an empty build folder, without    TT on 7 clock pins), electrical (slew up to
+                the release bars                                340 ps on one net), crossings (4 unlisted in
+                                                                shift), rebuilt and record fail; own checks,
+                                                                timing-model check and self-tests pass
+full-7-check    lock, design, bench, coverage, mutants,         crossings 17 of 17, bench 16 of 16, mutants 30
+                crossings, clocks and electrical on the ECO     of 30; clocks and electrical fail as in
+                database of ``full-7``, with the shift-mode     ``full-7``
+                crossings listed
 ==============  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by

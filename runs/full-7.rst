@@ -139,10 +139,14 @@ and with the slot-20 leaf buffer on SLVT the same 7 clock pins stayed over
 can shorten, so the trials were not kept. The ECO stage was then made
 again as before, with no swap.
 
-A sign-off run on that database with the shift-mode crossings listed and
-the testbench of this commit (run ``full-7-check``, ``--only
-lock,design,bench,coverage,mutants,crossings,clocks,electrical``) is
-given in section 5.
+Run ``full-7-check`` then ran ``signoff run --only
+lock,design,bench,coverage,mutants,crossings,clocks,electrical`` on that
+database with the shift-mode crossings listed and the testbench that
+checks the length of a memory test. Crossings passed with 17 of 17 items,
+the bench with 16 of 16 runs and the mutants with 30 of 30 caught, and
+clocks and electrical failed as above. The own capture check, with
+``scan_en`` changed at 40% of the cycle, passed on the final netlist, and
+its self-test failed its broken case as it must.
 
 5 Outcome
 =========

@@ -140,8 +140,8 @@ extracted parasitics.
 | Return to response | <= 8 cycles | 6 | `full-5` | 6 |
 | MBIST through the TAP | <= 19,999 cycles | 1,311 (bench), 2,070 with the status polls (own check on the final netlist) | `full-5` | 1,311 (bench), 2,070 with the status polls |
 | Line and branch coverage | >= 90% | 100%, 100% | `full-5` | 100%, 100% |
-| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `full-5` | 96.7% (29 of 30) with the bench of commit e218fe0, control 100%; 100% with the MBIST length check (run `full-7-check`) |
-| Crossings | every crossing listed | 15 of 15 | `full-5` | func, MBIST and capture listed; 4 test-mode crossings unlisted in shift, listed since (run `full-7-check`) |
+| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `full-5` | 96.7% (29 of 30) with the bench of commit e218fe0, control 100%; 100% (30 of 30) with the memory-test length check (run `full-7-check`) |
+| Crossings | every crossing listed | 15 of 15 | `full-5` | 4 test-mode crossings unlisted in shift; 17 of 17 with them listed (run `full-7-check`) |
 | Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | `full-5` | 24 of 24 |
 | Equivalence | proved | 6 of 6 | `full-5` | 6 of 6 |
 | Utilization | 53% +- 1 | 53.09% | `full-5` | 53.02% |
