@@ -157,3 +157,18 @@ not signed off. The clock-pin slew and the slew of one buffered net are
 over their limits, and both need a change at placement or in the clock
 tree, followed by a new run and a release run from an empty build folder.
 Release 1.1 stays the signed-off hand-off until then.
+
+What was read for the next layout is listed below. No setting was tried.
+
+- ``net9425`` is one of 352 signal nets of the final database with more
+  than 32 loads, and the only one over the slew limit. The net with the
+  most loads (116) is within it. On the flow's global-route estimate the
+  pins of ``net9425`` were at 210.6 ps at SS with 19.5 fF of wire, so the
+  estimate, not the limit, let it through. A bound on the loads of one
+  buffer at the global-route repair would split it.
+- The slot-20 gated clock has 19 sinks, which CTS split between two leaf
+  buffers by buffer capacitance, not by distance. The automatic cluster
+  diameter of the main tree was 50 um. A smaller diameter for the sink
+  clusters, or placing each slot's registers together, would keep a leaf
+  within a few micrometres.
+
