@@ -22,7 +22,11 @@ found no such path and swapped nothing. This database replaces that of run
 ``eco-5``, which Release 1.0 carried. The views in ``build/views`` were
 built from the database of ``full-5``, and the LEF abstract, Liberty
 models and minimum models committed are those views (views of ``full-5``).
-Figures in these notes name the run that made them.
+Figures in these notes name the run that made them. They are those of
+Release 1.1, except the timing of ``scan_en`` in section 7.4, which is
+that of the main line since Release 1.1 (run ``full-7``, not yet signed
+off). Release 1.1 times no path from ``scan_en``, and its tester changes
+``scan_en`` only while ``clk`` is low, after the falling edge.
 
 1 Views
 =======
