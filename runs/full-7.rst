@@ -158,6 +158,13 @@ over their limits, and both need a change at placement or in the clock
 tree, followed by a new run and a release run from an empty build folder.
 Release 1.1 stays the signed-off hand-off until then.
 
+The main line differs from commit e218fe0 in constraint comments, in the
+testbench, the sign-off configuration, own checks and documents. Run
+``cts-8``, ``make cts NUM_CORES=12 FLOW_CPUS=0-11`` on commit fb3c10f from
+an empty build folder (18 min), gave the same netlist and the same
+databases and SDC as this run up to the clock tree, byte for byte, so the
+comment changes do not reach the layout.
+
 What was read for the next layout is listed below. No setting was tried.
 
 - ``net9425`` is one of 352 signal nets of the final database with more
