@@ -41,12 +41,13 @@ Run `full-7` laid out the repaired design from an empty build folder in
 3 h 17 min (`runs/full-7.rst`). Setup at SS is +28.6 ps, hold at FF +7.9
 ps, and the paths from `scan_en` meet setup by +709.5 ps and hold by +16.4
 ps at every corner. Sign-off fails on two slews. The clock pins of tracker
-slot 20's gated clock reach 63.3 ps at TT against 60 ps, and up to 24 loads
-of one net that a BUFx10 from the placement repair drives 96 of reach 340
-ps at FF against 320 ps. Both come from wire spread over about 20 um, and
-SLVT swaps on the routed database did not bring them under. They stand in
-`signoff/pending`, beside the rebuilt and record checks, because the
-committed views and recorded figures are still those of Release 1.1. The
+slot 20's gated clock reach 63.3 ps at TT against 60 ps, and up to 24 of
+the 96 loads of one net, driven by a BUFx10 from the placement repair,
+reach 340 ps at FF against 320 ps. Both come from wire spread over about
+20 um, and SLVT swaps on the routed database did not bring them under.
+They stand in `signoff/pending`. So do the rebuilt and record checks,
+because the committed views and recorded figures are still those of
+Release 1.1. The
 shift mode's test-mode crossings, which `scan_en` now reaches, are listed
 and pass (run `full-7-check`). Both slews need a change at placement or in
 the clock tree and a new layout, and the release then needs `make signoff`
