@@ -165,7 +165,8 @@ an empty build folder (18 min), gave the same netlist and the same
 databases and SDC as this run up to the clock tree, byte for byte, so the
 comment changes do not reach the layout.
 
-What was read for the next layout is listed below. No setting was tried.
+What was read for the next layout is listed below. One setting was tried,
+at the clock tree only (run ``cts-8b``).
 
 - ``net9425`` is one of 352 signal nets of the final database with more
   than 32 loads, and the only one over the slew limit. The net with the
@@ -175,7 +176,11 @@ What was read for the next layout is listed below. No setting was tried.
   buffer at the global-route repair would split it.
 - The slot-20 gated clock has 19 sinks, which CTS split between two leaf
   buffers by buffer capacitance, not by distance. The automatic cluster
-  diameter of the main tree was 50 um. A smaller diameter for the sink
-  clusters, or placing each slot's registers together, would keep a leaf
-  within a few micrometres.
+  diameter of the main tree was 50 um. Run ``cts-8b`` repeated the clock
+  tree of ``cts-8`` with ``CTS_CLUSTER_DIAMETER=20`` (6 min). The leaves of
+  the gated clocks came out as before, the widest slot leaves still
+  spanning 47 to 50 um in half-perimeter, while the main tree was built
+  with 183 buffers instead of 453. The diameter does not reach the gated
+  clocks, so it is not the fix. Placing each slot's registers together, or
+  a bound on the leaf's load, is left to try.
 
