@@ -66,7 +66,7 @@ FLOORPLAN_INPUTS := flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/scan_swa
                     flow/pdn_check.tcl flow/layer_rc.tcl flow/clock_trace.tcl
 PLACE_INPUTS     := flow/scan_stitch.tcl flow/clock_trace.tcl
 CTS_INPUTS       := flow/cts_macro_clocks.tcl flow/post_cts.tcl flow/tap_clock.tcl flow/tap_hold.tcl flow/report_timing.tcl
-ROUTE_INPUTS     := flow/grt_rc.tcl flow/hold_rc.tcl flow/grt_hold.tcl
+ROUTE_INPUTS     := flow/grt_rc.tcl flow/hold_rc.tcl flow/grt_hold.tcl flow/grt_clock_split.tcl flow/clock_trace.tcl
 FINAL_INPUTS     :=
 
 .PHONY: FORCE

@@ -4,7 +4,9 @@
 #
 # Sourced after global routing (POST_GLOBAL_ROUTE_TCL, given by the
 # Makefile's route target), once the flow has repaired setup and hold on
-# the estimate of flow/layer_rc.tcl and flow/grt_rc.tcl.
+# the estimate of flow/layer_rc.tcl and flow/grt_rc.tcl. It first splits
+# the clock leaves that are over the clock-pin slew limit
+# (flow/grt_clock_split.tcl).
 #
 # That estimate is made not optimistic for setup, which makes it optimistic
 # for hold: the scan input scan_in[7] reached its chain head with 0.04 ps of
@@ -42,6 +44,11 @@ proc grt_hold_report {label} {
 
 set setup_before [sta::worst_slack_cmd max]
 grt_hold_report "flow's estimate before the repair"
+
+# Clock leaves over the clock-pin slew limit are split first, so that the
+# hold repair sees the tree as it will be routed
+source $here/grt_clock_split.tcl
+grt_hold_report "flow's estimate after the clock leaf split"
 
 source $here/hold_rc.tcl
 estimate_parasitics -global_routing

@@ -1,5 +1,5 @@
 # ============================================================================
-# grt_rc.tcl                 Layer parasitics of the global-route estimate
+# grt_rc.tcl                 Estimate and load bound of global routing
 # ============================================================================
 #
 # Sourced before global routing (PRE_GLOBAL_ROUTE_TCL, given by the
@@ -23,3 +23,12 @@
 
 set_layer_rc -layer M2 -resistance 7.39698E-02 -capacitance 0.196
 set_layer_rc -layer M3 -resistance 5.81202E-02 -capacitance 0.202
+
+# Load bound: the flow's repair at global routing splits any net with more
+# than 64 loads. The placement repair had buffered one net (net9425 in run
+# full-7) to 96 loads in a 5 by 16 um patch at the west edge; its routed
+# tree put 200 ps of wire on the 123 ps slew of its BUFx10 and reached
+# 340 ps at FF against the limit of 320 ps, while the estimate here gave
+# 210.6 ps. No other routed net passed 229 ps. The bound splits that net
+# and the 24 others of full-7's final database with more than 64 loads.
+set_max_fanout 64 [current_design]
