@@ -295,6 +295,19 @@ After the tree, the flow reads the constraints again with the tree marked as
 built, so that the port budgets count from the mean clock arrival at the
 registers, and then repairs setup and hold at both corners.
 
+The tree builder shares the registers of a gated clock among its leaf
+buffers by load rather than by distance, and can leave a leaf buffer well
+away from its registers. After global routing, before the last hold
+repair, ``flow/grt_clock_split.tcl`` reads the clock-pin slew of every
+leaf on the flow's estimate at the slow corner. A leaf whose registers are
+over 60 ps, the sign-off limit at TT, is split at the widest gap between
+its registers along the longer side of their box. The buffer moves to the
+centre of the group nearer to it, a copy of it fed from the same net takes
+the other group, and both are legalized and routed incrementally. In run
+``full-7``, which had no such step, a leaf buffer of tracker slot 20 stood
+17 um east of its registers, and their clock pins reached 63.3 ps at TT
+once extracted.
+
 5.2 tck and the TAP register clock
 ----------------------------------
 
