@@ -23,8 +23,8 @@
 # limit is split once more, at most three rounds. What remains over is
 # reported and left to sign-off.
 
-set clock_split_limit_ps 60.0
-set clock_split_rounds   3
+set ::clock_split_limit_ps 60.0
+set ::clock_split_rounds   3
 
 if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
     error "grt_clock_split: the time unit is not 1 ps"
@@ -158,16 +158,16 @@ source [file join [file dirname [file normalize [info script]]] clock_trace.tcl]
 
 set clock_split_serial 0
 set leaves [clock_split_report "before the split"]
-for {set round 1} {$round <= $clock_split_rounds} {incr round} {
+for {set round 1} {$round <= $::clock_split_rounds} {incr round} {
     set over 0
     foreach leaf $leaves {
-        if {[lindex $leaf 3] > $clock_split_limit_ps && [llength [lindex $leaf 2]] >= 2} { incr over }
+        if {[lindex $leaf 3] > $::clock_split_limit_ps && [llength [lindex $leaf 2]] >= 2} { incr over }
     }
     if {$over == 0} break
     log_cmd global_route -start_incremental
     foreach leaf [lsort -real -decreasing -index 3 $leaves] {
         lassign $leaf buffer net sinks worst
-        if {$worst <= $clock_split_limit_ps || [llength $sinks] < 2} continue
+        if {$worst <= $::clock_split_limit_ps || [llength $sinks] < 2} continue
         puts [format "grt_clock_split: round %d: %s at %.1f ps" $round [$net getName] $worst]
         incr clock_split_serial [clock_split_one $buffer $net $sinks $clock_split_serial]
     }
