@@ -174,6 +174,18 @@ for {set round 1} {$round <= $::clock_split_rounds} {incr round} {
     log_cmd detailed_placement
     log_cmd global_route -end_incremental \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_split_$round.rpt
+    # The edits above are made on the database, outside the repair
+    # commands, and leave their nets marked stale in the estimator; the
+    # next repair then stops with EST-0104 (inconsistent parasitics state).
+    # An estimate from placement clears those marks, and the estimate from
+    # global routes follows. In a trial on the global-route database of
+    # run full-7, timing on that estimate gave a worst setup slack of
+    # +37.97 ps, against +2.15 ps on the same database without the split,
+    # until the global-route estimate was made once more after a timing
+    # update; so it is.
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
     estimate_parasitics -global_routing
     set leaves [clock_split_report "after round $round"]
 }
