@@ -4,9 +4,9 @@
 #
 # Sourced after global routing (POST_GLOBAL_ROUTE_TCL, given by the
 # Makefile's route target), once the flow has repaired setup and hold on
-# the estimate of flow/layer_rc.tcl and flow/grt_rc.tcl. It first splits
-# the clock leaves that are over the clock-pin slew limit
-# (flow/grt_clock_split.tcl).
+# the estimate of flow/layer_rc.tcl and flow/grt_rc.tcl. It first repairs
+# slew, capacitance and fanout once more and splits the clock leaves that
+# are over the clock-pin slew limit (flow/grt_clock_split.tcl).
 #
 # That estimate is made not optimistic for setup, which makes it optimistic
 # for hold: the scan input scan_in[7] reached its chain head with 0.04 ps of
@@ -45,7 +45,19 @@ proc grt_hold_report {label} {
 set setup_before [sta::worst_slack_cmd max]
 grt_hold_report "flow's estimate before the repair"
 
-# Clock leaves over the clock-pin slew limit are split first, so that the
+# Second design repair. The flow's own repair splits each net over the load
+# bound with BUFx2 buffers and leaves the nets of those buffers unrepaired:
+# in run full-8 six of them drove 64 loads each at up to 422 ps on this
+# estimate and reached 376 ps at SS once routed.
+repair_design_helper
+log_cmd global_route -start_incremental
+log_cmd detailed_placement
+log_cmd global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_design.rpt
+estimate_parasitics -global_routing
+grt_hold_report "flow's estimate after the second design repair"
+
+# Clock leaves over the clock-pin slew limit are split next, so that the
 # hold repair sees the tree as it will be routed
 source $here/grt_clock_split.tcl
 grt_hold_report "flow's estimate after the clock leaf split"
