@@ -32,6 +32,8 @@ full-4            GDS (ECO)           +24.6     0.0        +0.04     0          
 full-5            GDS (ECO)           +45.5     0.0        +9.7      0             0      11,236      full-5
 full-6            GDS (ECO)           +45.5     0.0        +9.7      0             0      11,236      full-6
 full-7            GDS (ECO)           +23.1     0.0        +7.9      0             0      11,219      full-7
+full-8            GDS (ECO)           +18.85    0.0        +7.5      0             0      11,230      full-8
+full-9            GDS (ECO)           +18.49    0.0        +7.6      0             0      11,235      full-8
 ================  ==================  ========  =========  ========  ============  =====  ==========  ============
 
 For ``synth-ift`` the area is Yosys's cell area at IFT_ENTRIES 48. For
@@ -64,7 +66,12 @@ main line at commit 91dab3a, so its ECO database is the final database. Run
 the same result (record ``full-6``). Run ``full-7`` is the first layout of
 the return-beat and ``scan_en`` repairs, from an empty build folder, with
 its figures given as for ``full-4``. Its sign-off fails on two slews
-(record ``full-7``).
+(record ``full-7``). Run ``full-8`` adds the clock leaf split and the load
+bound at global routing, with its figures given as for ``full-4``, and
+fails on the slew of the nets that the load bound made (record
+``full-8``). Run ``full-9`` repeats it from global routing with a second
+design repair there, and its figures are given the same way (record
+``full-8``, section 3).
 
 2 Sign-off runs
 ===============
@@ -157,15 +164,24 @@ full-7-check    lock, design, bench, coverage, mutants,         crossings 17 of 
                 crossings, clocks and electrical on the ECO     of 30; clocks and electrical fail as in
                 database of ``full-7``, with the shift-mode     ``full-7``
                 crossings listed
+full-8          ``make signoff`` with ``--record`` on commit    SIGNOFF FAIL: 26 groups pass; electrical (slew
+                b71bda9, every stage run again                  up to 376.4 ps at SS on 260 pins of six nets);
+                                                                clocks (50.3 ps at TT) and record fail only on
+                                                                pending rows with nothing under them; rebuilt
+                                                                open; own checks, timing-model check and
+                                                                self-tests pass
+full-9          ``make signoff`` with ``--record`` on commit    SIGNOFF OPEN: 28 groups pass; rebuilt open
+                3a62bda, from global routing in the build       under its pending row (committed views of
+                folder of ``full-8``                            ``full-5``); own checks, timing-model check
+                                                                and self-tests pass
 ==============  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by
 ``scripts/signoff_excerpt.py``.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` from run
-``full-5`` and holds its main figures, against which the record check
-compares the next whole run. It held those of run ``eco-5`` until the
-branch ``full5`` was merged.
+``full-9`` and holds its main figures, against which the record check
+compares the next whole run. It held those of run ``full-5`` until then.
 
 3 Analyses
 ==========
