@@ -88,10 +88,10 @@ Centre   arbiter, stride detector, in-flight table, lookup,  tag 0 and 1
 East     east request and return                             prefetch data 0 to 3
 =======  ==================================================  ===============================
 
-The placement of run ``full-5`` is shown below, drawn from its final
+The placement of run ``full-9`` is shown below, drawn from its final
 database by ``scripts/placement_image.py``. Cells are coloured by the
-top-level unit that begins their instance name. Synthesis left 34,677 of the
-56,397 cells without a hierarchical name, and each of these takes the unit
+top-level unit that begins their instance name. Synthesis left 34,672 of the
+56,689 cells without a hierarchical name, and each of these takes the unit
 most common among the cells on its nets, so the borders between units are
 approximate. Grey cells are the buffers and lockup latches added by the flow
 (clock tree, repair, hold, port and scan), and taps, decaps and fill are left
@@ -143,26 +143,26 @@ Between the north and south macros of each column a band stays open, 46 um
 high in the west and 35 um high in the east, through which the return data,
 the copy path into staging and the response data run on M5 to M7.
 
-The global routing congestion of run ``full-5`` is shown below, drawn from
+The global routing congestion of run ``full-9`` is shown below, drawn from
 its global route database by ``scripts/congestion_image.py``. Each gcell
 (0.57 um) is coloured by the routed demand against the tracks left after
 blockages and the 25% layer adjustment, taking the larger of its horizontal
 and vertical layers (M2 to M7). The database stores usage with the blockages
 included, so the script routes a copy with one net in memory to find the
 blockages alone. Its layer totals agree with the flow's global route report
-within 0.4 points. No gcell overflows, and 1.55% of the gcells outside the
+within 0.4 points. No gcell overflows, and 1.91% of the gcells outside the
 macros are above 80%. Demand is highest at the west edge of the centre zone,
 between x = 55 and 70 um and y = 25 and 45 um, in the split tracker logic
-just north of the tracker macro and south of the stride detector, at 80.2%
+just north of the tracker macro and south of the stride detector, at 79.2%
 over the 10 um window from (55, 30) to (65, 40) um. The east zone is the
-least used, at 22.9% on average. Run ``full-2`` gave the same picture, with
-1.6% of the gcells above 80%.
+least used, at 22.8% on average. Runs ``full-2`` and ``full-5`` gave the
+same picture, with 1.6% and 1.55% of the gcells above 80%.
 
 .. image:: figures/congestion.png
    :width: 100%
    :alt: Global routing congestion of gauja_pfe
 
-The routed layout of run ``full-5`` is shown below without the power grid,
+The routed layout of run ``full-9`` is shown below without the power grid,
 drawn from the DEF of its final database by ``scripts/layout_image.py
 --signal``, which drops every special net, rails included, and draws the
 cells by their outlines. The ECO stage of that run swapped no cell. The colours are M2 blue, M3 green, M4 orange, M5 purple, M6 teal and
@@ -236,7 +236,7 @@ nearest VSS bumps (run full-1). The straps were widened to 2.0 um at a
 7.2 um pitch, 56% of the layer, which cuts the resistance of those layers
 by 28%. 2.0 um is the widest strap that the M8 layout rule allows. The
 drop of run ``full-2`` was 1.83% on VSS and 1.75% on VDD, and that of the
-final database (run ``full-5``) 1.83% on VSS and 1.76% on VDD.
+final database (run ``full-9``) 1.64% on VSS and 1.78% on VDD.
 
 The vias above M6 are given a cut pitch, because the default arrays break the
 cut spacing of V6 and V7 and the wire check on V8. The values are 0.078 um
