@@ -12,7 +12,7 @@ clocked at 900 MHz, with an IEEE 1149.1 TAP, memory BIST on every macro and
 
 <img src="doc/figures/placement.png" alt="Placement of gauja_pfe by unit" width="640">
 
-The picture is the final database of run `full-5` (212.2 x 106.1 um), with
+The picture is the final database of run `full-9` (212.2 x 106.1 um), with
 the standard cells coloured by unit, the 11 register files outlined and
 named, and the pin groups marked on the edges. It is drawn by
 `scripts/placement_image.py`, and the Gauja-PFE Floorplan, section 2, shows
@@ -20,7 +20,7 @@ it with the congestion map and the layout without the power grid.
 
 ## Status
 
-The main line is not signed off. It carries two repairs made after
+The main line is not signed off yet. It carries two repairs made after
 Release 1.1, which is still the signed-off hand-off.
 
 - The in-flight table drops a return beat that was at the port in the
@@ -37,21 +37,23 @@ The RTL was frozen at commit 2ebc0a5 and changed once after that, by the
 first repair (commit 58c01a8). The outline is fixed at a die of 212.22 x
 106.11 um (377 rows).
 
-Run `full-7` laid out the repaired design from an empty build folder in
-3 h 17 min (`runs/full-7.rst`). Setup at SS is +28.6 ps, hold at FF +7.9
-ps, and the paths from `scan_en` meet setup by +709.5 ps and hold by +16.4
-ps at every corner. Sign-off fails on two slews. The clock pins of tracker
-slot 20's gated clock reach 63.3 ps at TT against 60 ps, and up to 24 of
-the 96 loads of one net, driven by a BUFx10 from the placement repair,
-reach 340 ps at FF against 320 ps. Both come from wire spread over about
-20 um, and SLVT swaps on the routed database did not bring them under.
-They stand in `signoff/pending`. So do the rebuilt and record checks,
-because the committed views and recorded figures are still those of
-Release 1.1. The
-shift mode's test-mode crossings, which `scan_en` now reaches, are listed
-and pass (run `full-7-check`). Both slews need a change at placement or in
-the clock tree and a new layout, and the release then needs `make signoff`
-with the release bars from an empty build folder.
+The first layout of the repairs (run `full-7`) missed two slew limits, on
+the clock pins of one gated-clock leaf and on one net of 96 loads. The
+global-route stage now bounds nets at 64 loads, repairs slew, capacitance
+and fanout a second time so that the buffers that split those nets are
+sized too, and splits every clock leaf whose clock-pin slew on its
+estimate is over 60 ps at the slow corner (Gauja-PFE Floorplan, section
+5.1). Run `full-9` laid the block out with these steps
+(`runs/full-8.rst`, section 3). Its sign-off gave SIGNOFF OPEN with 28
+groups passing and the rebuilt check open only because the committed views
+were those of Release 1.1: setup at SS +24.5 ps, hold at FF +7.6 ps, slew
+at most 274.8 ps against 320 ps, and clock-pin slew at most 51.1 ps against
+60 ps. The own checks, the timing-model check and every self-test passed.
+The views and recorded figures of `full-9` are now committed (commit
+ed286e3) and the pending list is empty. The release run, `make signoff`
+with the release bars from an empty build folder, has not been made. It
+takes about 2 h 3 min at twelve threads, going by runs `full-8` and
+`full-9`.
 
 ## Release 1.1
 
@@ -123,36 +125,36 @@ the own checks.
 ## Targets and results
 
 Each figure names the run that gave it. The result column is that of
-Release 1.1, and the last column that of run `full-7`, the first layout of
-the main line since the return-beat and `scan_en` repairs, which is not
-signed off. Sign-off runs write `build/signoff/NAME`, and flow runs have
+Release 1.1, and the last column that of run `full-9`, the layout of the
+main line with the return-beat and `scan_en` repairs and the slew steps at
+global routing, which has no release run yet. Sign-off runs write `build/signoff/NAME`, and flow runs have
 records in `runs/`. Timing is at the corner and in the mode named, with
 extracted parasitics.
 
-| Target | Limit | Result | Run | Main line, run `full-7` (not signed off) |
+| Target | Limit | Result | Run | Main line, run `full-9` (no release run yet) |
 |---|---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup at SS +45.5 ps in func, MBIST and capture, +468.1 ps in shift; flow estimate +3.85 ps at global route | `full-5` | setup at SS +28.6 ps in func, MBIST and capture, +381.3 ps in shift; flow estimate +2.15 ps at global route |
-| Setup margin after the ECO (aim) | >= +10 ps at SS | +45.5 ps, with no cell to swap | `full-5` | +28.6 ps, with no cell to swap |
-| Hold, all modes and corners | >= 0, no worse than before the ECO | +9.7 ps at FF in every mode, +31.6 ps at SS (Release 1.0: +7.8 ps at FF) | `full-5`, `eco-5` | +9.2 ps at FF in func and MBIST, +7.9 ps in shift and capture, +24.7 ps at SS |
-| Cells | about 50,000 | 48,204 synthesized, 56,397 final | `full-2`, `full-5` | 48,204 synthesized, 56,557 final |
+| Clock | 900 MHz (1.111 ns) | setup at SS +45.5 ps in func, MBIST and capture, +468.1 ps in shift; flow estimate +3.85 ps at global route | `full-5` | setup at SS +24.5 ps in func, MBIST and capture, +291.8 ps in shift; flow estimate +4.62 ps at global route |
+| Setup margin after the ECO (aim) | >= +10 ps at SS | +45.5 ps, with no cell to swap | `full-5` | +24.5 ps, with no cell to swap |
+| Hold, all modes and corners | >= 0, no worse than before the ECO | +9.7 ps at FF in every mode, +31.6 ps at SS (Release 1.0: +7.8 ps at FF) | `full-5`, `eco-5` | +11.1 ps at FF in func and MBIST, +7.6 ps in shift and capture, +24.1 ps at SS |
+| Cells | about 50,000 | 48,204 synthesized, 56,397 final | `full-2`, `full-5` | 48,204 synthesized, 56,689 final |
 | Response beats per kcycle | >= 999 | 1,000 (strided 1,000) | `full-5` | 1,000 (strided 1,000) |
 | East reads per kcycle | >= 499 | 500 (strided 500) | `full-5` | 500 (strided 500) |
 | Request to east | <= 6 cycles | 4 | `full-5` | 4 |
 | Return to response | <= 8 cycles | 6 | `full-5` | 6 |
 | MBIST through the TAP | <= 19,999 cycles | 1,311 (bench), 2,070 with the status polls (own check on the final netlist) | `full-5` | 1,311 (bench), 2,070 with the status polls |
 | Line and branch coverage | >= 90% | 100%, 100% | `full-5` | 100%, 100% |
-| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `full-5` | 96.7% (29 of 30) with the bench of commit e218fe0, control 100%; 100% (30 of 30) with the memory-test length check (run `full-7-check`) |
-| Crossings | every crossing listed | 15 of 15 | `full-5` | 4 test-mode crossings unlisted in shift; 17 of 17 with them listed (run `full-7-check`) |
+| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `full-5` | 100% (30 of 30), control 100% |
+| Crossings | every crossing listed | 15 of 15 | `full-5` | 17 of 17 |
 | Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | `full-5` | 24 of 24 |
 | Equivalence | proved | 6 of 6 | `full-5` | 6 of 6 |
-| Utilization | 53% +- 1 | 53.09% | `full-5` | 53.02% |
+| Utilization | 53% +- 1 | 53.09% | `full-5` | 53.09% |
 | Die area | 22,518 to 22,519 um2 | 22,518.66 um2 (212.22 x 106.11 um) | `full-5` | 22,518.66 um2 |
-| SLVT share | <= 28% | 2.79% | `full-5` | 2.21% |
+| SLVT share | <= 28% | 2.79% | `full-5` | 2.79% |
 | Scan chains | 16, within one flop | 16 of 605 or 606 flops, 816 lockup latches | `full-5` | 16 of 605 or 606 flops, 852 lockup latches |
 | Scan shift and capture on the final netlist | pass | 16 of 16 chains; capture unchanged with the scan inputs toggling | `full-5` | 16 of 16 chains; capture unchanged with the scan inputs toggling |
-| Port skew and clock slew | sign-off's bounds | port skew 23.8 ps (SS), clock-pin slew 52.0 ps (TT) | `full-5` | port skew 49.9 ps (SS); clock-pin slew 63.3 ps (TT), over 60 ps on 7 pins |
-| Slew, capacitance | Liberty's | met | `full-5` | over 320 ps on up to 24 loads of one net (340.0 ps at FF) |
-| Static IR drop | <= 2.4% | VSS 1.83%, VDD 1.76% | `full-5` | VDD 1.79%, VSS 1.65% |
+| Port skew and clock slew | sign-off's bounds | port skew 23.8 ps (SS), clock-pin slew 52.0 ps (TT) | `full-5` | port skew 49.7 ps; clock-pin slew 51.1 ps (TT) |
+| Slew, capacitance | Liberty's | met | `full-5` | met, slew at most 274.8 ps (SS) |
+| Static IR drop | <= 2.4% | VSS 1.83%, VDD 1.76% | `full-5` | VDD 1.78%, VSS 1.64% |
 | Power | reported | 41.3 mW at TT on the workload, macros at 2.0 mW each | `full-5` | 41.2 mW at TT |
 | Routing, LVS | clean | clean | `full-5` | clean |
 | DRC | no rule beyond a stock block's | 0 judged markers on 49 windows in each of three draws, 111 distinct windows of 242 | `full-5`, `drc5-seed1`, `drc5-seed2` | 0 judged markers on 49 windows |
@@ -173,7 +175,7 @@ checker (`apt-get install rumur`).
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min (1,186 s in a trial of commit 2ccbfa0 on 15 CPUs) |
-| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | 3 h 17 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3` from an empty build folder (run `full-7`): 2 h 37 min of flow to the final stage, 1 h 31 min of it in detailed routing, about 15 min of ECO, chains and views, and 26 min for the sign-off run beside the own checks; run `full-6` of Release 1.1 took 4 h 44 min, 2 h 36 min of it in detailed routing |
+| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | about 2 h 3 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3` from an empty build folder, going by runs `full-8` and `full-9`: 17.5 min from synthesis to the clock tree, 17 min of global routing, 53 to 60 min of detailed routing, about 12 min for the final stage, ECO, chains and views, and 15 min for the sign-off run beside the own checks; run `full-7` took 3 h 17 min and run `full-6` of Release 1.1 4 h 44 min, with 1 h 31 min and 2 h 36 min of detailed routing |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min (10.5 min in run `full-5`) |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
 | `make views-check` | each Liberty model and its minimum model against flat timing at its corner, clock-to-output at 10 and 40 fF, the corners side by side | 16 min on three CPUs (run `model-8`) |
