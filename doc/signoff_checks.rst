@@ -623,19 +623,19 @@ self-tests             The self-tests of own-scan (first case), xstate,
 8 Status
 ========
 
-Run ``full-5`` (``make signoff`` on the final database of that flow run,
+Run ``full-9`` (``make signoff`` on the final database of that flow run,
 whose ECO stage swapped no cell) passed every own check of sections 3 and
 4 and every view check of section 5.1, and each of their self-tests failed
-its broken input. The results below are those of the release run
-``full-5-release`` on the same database, which repeated them.
+its broken input. The results are given below. The release run on the
+same design has not been made yet.
 
 ============  ===================================================================
-Check         Result in runs ``full-5`` and ``full-5-release``
+Check         Result in run ``full-9``
 ============  ===================================================================
-chains        16 chains of 605 to 606 flops, 816 lockup latches, both chain
+chains        16 chains of 605 to 606 flops, 852 lockup latches, both chain
               files match the database
 utilization   53.09%
-slvt          2.79% of 56,397 cells
+slvt          2.79% of 56,689 cells
 scan          16 of 16 chains shift the flush and shift patterns
 capture       chains and scan outputs equal with the scan inputs toggling
               (119 changes with scan_en at 0) and held at 0
@@ -648,8 +648,11 @@ views         netlists, LEF, Liberty at three corners and four SDCs pass, and
 
 The timing models against flat timing (section 5.2) gave 4,191 arcs a
 corner at SS, TT and FF with the clock-to-output arcs at 10 and 40 fF,
-worst difference 1.84 ps, in both runs, and the self-test failed all three
-broken views.
+worst difference 2.09 ps, and the self-test failed all three broken views.
+
+Release 1.1 (runs ``full-5`` and ``full-5-release``, 816 lockup latches,
+SLVT 2.79% of 56,397 cells, model difference at most 1.84 ps) passed the
+same checks.
 
 On the earlier final database (run ``eco-5``, the ECO of flow run
 ``full-2``) the same checks passed with utilization 52.94% and an SLVT
