@@ -11,22 +11,25 @@ credit rules are in the Gauja-PFE Interface, the outline and grid in the
 Gauja-PFE Floorplan, and the TAP, memory test and chains in the Gauja-PFE
 Test Logic.
 
-The final database is the ECO variant of the flow run ``full-5``. Its
-synthesis, floorplan, placement and clock tree are those of run
-``full-2``. The global-route stage estimates the wires with its own M2 and
-M3 values and repairs hold once more at the fast corner on a lower bound
-of the wire parasitics, and detailed routing and the final stage follow.
-The ECO stage swaps the LVT logic cells of every path under 15 ps at SS to
-their SLVT twins against the extracted parasitics. In run ``full-5`` it
-found no such path and swapped nothing. This database replaces that of run
-``eco-5``, which Release 1.0 carried. The views in ``build/views`` were
-built from the database of ``full-5``, and the LEF abstract, Liberty
-models and minimum models committed are those views (views of ``full-5``).
-Figures in these notes name the run that made them. They are those of
-Release 1.1, except the timing of ``scan_en`` in section 7.4, which is
-that of the main line since Release 1.1 (run ``full-7``, not yet signed
-off). Release 1.1 times no path from ``scan_en``, and its tester changes
-``scan_en`` only while ``clk`` is low, after the falling edge.
+The final database is the ECO variant of the flow run ``full-8``. Its RTL
+drops a return beat that was at the port in the cycle in which the lookup
+allocated its tag's entry (Gauja-PFE Specification, section 4.2).
+``scan_en`` is timed in the shift mode with 40% of the shift period, and
+the flow repairs the hold of its paths at global routing. The global-route
+stage estimates the wires with its own M2 and M3 values, and its repair
+splits every net of more than 64 loads. Before the last hold repair, each
+clock leaf whose clock-pin slew on that estimate is over 60 ps at the slow
+corner is divided between two buffers, which in run ``full-8`` were the
+four leaves of tracker slots 20, 48, 50 and 19. Hold is then repaired once
+more at the fast corner on a lower bound of the wire parasitics, and
+detailed routing and the final stage follow. The ECO stage swaps the LVT
+logic cells of every path under 15 ps at SS to their SLVT twins against
+the extracted parasitics. In run ``full-8`` it found no such path and
+swapped nothing. The views in ``build/views`` were built from the database
+of ``full-8`` (views of ``full-8``). The LEF abstract, Liberty models and
+minimum models committed in ``views/`` are still those of run ``full-5``,
+and only the abstract equals its built copy (section 8). Figures in these
+notes name the run that made them.
 
 1 Views
 =======
@@ -82,7 +85,7 @@ with the driving cells left out, because the tool adds the delay of the
 clock port's driving cell to every arc and the top would count it again.
 The area of each model is the die outline, and its leakage is the block's
 total from the power report at that corner, as given below (views of
-``full-5``).
+``full-8``).
 
 The model command writes one table for each clock-to-output arc, from the
 latest path alone. Its tables also came out up to 28 ps late at 10 fF
@@ -126,8 +129,8 @@ the final netlist at the three corners. The port budgets count from the
 mean clock arrival at the block's registers, and the resolved file names a
 register clock pin near that mean as the reference pin of every input and
 output delay (for example
-``u_inflight.g_entry[9].line_stored[4]$_DFF_P_/CLK`` for ``clk`` in the
-functional and MBIST modes of ``full-5``). The reference register differs
+``u_tracker.slot_line[14][1]$_SDFFCE_PN0P_/CLK`` for ``clk`` in the
+functional and MBIST modes of ``full-8``). The reference register differs
 by mode.
 
 1.3 Limits of the views
@@ -142,7 +145,7 @@ The views have the limits listed below.
   late derate to the block's arcs.
 - A top that reads only ``gauja_pfe_CORNER.lib`` times its early paths with
   the latest clock-to-output arrivals, which is optimistic for hold by up
-  to 19.4 ps at SS and 9.9 ps at FF (at 11.52 fF, views of ``full-5``).
+  to 21.5 ps at SS and 11.0 ps at FF (at 11.52 fF, views of ``full-8``).
   The minimum model must be read beside it.
 - The clock-to-output tables are timed at zero slew on the clock port and
   are indexed by load alone.
@@ -271,19 +274,19 @@ hold on both clocks, with an early derate of 0.95 and a late derate of 1.05
 
 The Liberty models carry the earliest and latest clock arrival from each
 clock pin to the block's clock sinks as its clock tree path. The rising
-edge figures are given below for each corner (views of ``full-5``).
+edge figures are given below for each corner (views of ``full-8``).
 
 ======  ==============  ==============  ==============  ==============
 Corner  ``clk`` min     ``clk`` max     ``tck`` min     ``tck`` max
 ======  ==============  ==============  ==============  ==============
-SS      167.0 ps        296.7 ps        129.7 ps        141.1 ps
-TT      126.7 ps        225.2 ps        97.3 ps         106.1 ps
-FF      103.5 ps        186.6 ps        79.0 ps         86.2 ps
+SS      172.0 ps        312.6 ps        112.1 ps        133.9 ps
+TT      131.0 ps        239.7 ps        84.2 ps         99.7 ps
+FF      107.1 ps        198.4 ps        68.4 ps         80.5 ps
 ======  ==============  ==============  ==============  ==============
 
 The spread of ``clk`` includes the register files, which are clocked
 ahead of the registers that write them to ease their hold requirement. The
-pin capacitance of ``clk`` is 11.1 fF at SS and 11.5 fF at FF.
+pin capacitance of ``clk`` is 11.3 fF at SS and 11.8 fF at FF.
 
 3.3 Port skew and clock slew
 ----------------------------
@@ -291,19 +294,19 @@ pin capacitance of ``clk`` is 11.1 fF at SS and 11.5 fF at FF.
 The sign-off clocks check measures the mean clock arrival at the registers
 and the skew of the port registers from that mean. Its figures for
 both clocks in the functional mode are given below (sign-off run
-``full-5``).
+``full-8``).
 
 ======  ==============  ==============  ==============  ==============
 Corner  ``clk`` mean    ``clk`` port    ``tck`` mean    ``tck`` port
         arrival         skew            arrival         skew
 ======  ==============  ==============  ==============  ==============
-SS      278.8 ps        23.8 ps         153.5 ps        14.2 ps
-TT      205.7 ps        16.8 ps         113.2 ps        6.0 ps
-FF      164.2 ps        13.8 ps         90.3 ps         2.7 ps
+SS      279.0 ps        20.2 ps         139.2 ps        18.7 ps
+TT      205.9 ps        15.6 ps         102.6 ps        8.9 ps
+FF      164.4 ps        13.4 ps         81.8 ps         6.7 ps
 ======  ==============  ==============  ==============  ==============
 
 The skew limits are 55.6 ps for ``clk`` (5% of its period) and 1 ns for
-``tck``. The worst slew at a register clock pin is 52.0 ps at TT,
+``tck``. The worst slew at a register clock pin is 50.3 ps at TT,
 against a limit of 60 ps.
 
 3.4 Balancing at the top
@@ -358,25 +361,29 @@ period inside the block after the ``tck`` budget. The tester must hold
 ---------------
 
 The worst hold slack of each mode at the FF corner is given below
-(sign-off run ``full-5``).
+(sign-off run ``full-8``).
 
-=======  ====================  ====================
-Mode     Scan input path       Between registers
-=======  ====================  ====================
-func     +17.5 ps              +9.7 ps
-mbist    +17.5 ps              +9.7 ps
-shift    +18.9 ps              +9.7 ps
-capture  +18.6 ps              +9.7 ps
-=======  ====================  ====================
+=======  ====================  ====================  ====================
+Mode     Scan input path       ``tms`` path          Between registers
+=======  ====================  ====================  ====================
+func     +18.4 ps              +13.3 ps              +10.6 ps
+mbist    +18.4 ps              +13.3 ps              +10.6 ps
+shift    +18.1 ps              +7.5 ps               +10.6 ps
+capture  +18.1 ps              +7.5 ps               +10.6 ps
+=======  ====================  ====================  ====================
 
-The worst path of every mode runs from ``u_east.land_data[105]`` to the
-register file ``u_pbuf.u_data_ram1``, whose timing view is typical only.
-The worst scan input path runs from ``scan_in[2]`` to the SI pin of
-``u_ingress.skid_pkt[25]``, a short path that the sign-off timing checks
-with no delay outside the block. Of the other input ports, the least hold
-is +10.1 ps, from ``w_req_pkt[74]`` to ``u_ingress.skid_pkt[74]`` in the
-functional and MBIST modes. In the functional mode the worst hold is
-+31.6 ps at SS and +18.6 ps at TT.
+The worst path between registers is the same in every mode, the shift
+path from ``u_pbuf.u_data_ram2.group_mismatch[1]`` to the SI pin of
+``u_tracker.u_tracker_ram.group_mismatch[2]``. The worst scan input path
+runs from ``scan_in[4]`` to the SI pin of ``u_ingress.skid_pkt[19]``, and
+the ``tms`` path ends at the TAP state register
+``u_test_access.u_tap.state[4]``. Both are short paths that the sign-off
+timing checks with no delay outside the block. The ``tms`` path is timed
+at ``tck``, which the shift and capture modes still time although the
+tester holds ``tck`` at 0 in both (section 3.1). Of the other input ports,
+the least hold is +13.7 ps, from ``e_ret_valid`` to ``u_east.land_valid``
+in the shift and capture modes. In the functional mode the worst hold is
++33.2 ps at SS and +19.0 ps at TT.
 
 4.3 Cost of flat timing
 -----------------------
@@ -385,12 +392,13 @@ On this kit, hold inside a block has been seen 4 to 6 ps worse in flat
 timing at the top than in the block alone, so the block must keep at
 least that margin at FF.
 
-Against the block's worst hold of +9.7 ps (between registers, FF, every
-mode), a flat top would keep +3.7 ps to +5.7 ps between registers and
-+11.5 ps to +13.5 ps on the scan input paths. The scan input paths have
-no delay outside the block in the sign-off timing, so at the top their
-hold also depends on the path from the tester pins. The top must time the
-flat netlist at FF in every mode with the block's own constraints.
+Against the block's worst hold between registers of +10.6 ps (FF, every
+mode), a flat top would keep +4.6 ps to +6.6 ps between registers. The
+scan input paths would keep +12.1 ps to +14.1 ps and the ``tms`` path of
+the scan modes +1.5 ps to +3.5 ps. These port paths have no delay outside
+the block in the sign-off timing, so at the top their hold also depends on
+the path from the tester pins. The top must time the flat netlist at FF in
+every mode with the block's own constraints.
 
 5 Power
 =======
@@ -405,22 +413,22 @@ and 4 KB strided streams at a round trip of twice the in-flight count,
 then 128 B reads at a 2 KB stride, at one response beat per cycle and one
 64 B read every two cycles. Each register file is counted at 2.0 mW, as
 if it read and wrote in every cycle, because the kit gives no figure. The
-power of one copy is given below by group (sign-off run ``full-5``).
+power of one copy is given below by group (sign-off run ``full-8``).
 
 =========================  ===========
 Group                      Power (mW)
 =========================  ===========
-Clock                      6.36
-Sequential                 5.80
-Combinational              4.85
+Clock                      6.30
+Sequential                 5.79
+Combinational              4.89
 Register files             24.26
-Total                      41.27
+Total                      41.24
 =========================  ===========
 
 The register-file group holds the fixed 22.0 mW of the 11 register files.
-Apart from that fixed figure, the total splits into 11.10 mW internal,
-6.64 mW switching and 1.52 mW leakage. The workload lasts 10,982 ns and
-uses 453.2 nJ. The activity comes from a simulation without cell delays,
+Apart from that fixed figure, the total splits into 11.12 mW internal,
+6.60 mW switching and 1.52 mW leakage. The workload lasts 10,982 ns and
+uses 452.9 nJ. The activity comes from a simulation without cell delays,
 so glitch power is left out.
 
 5.2 Bump map
@@ -458,11 +466,11 @@ redone and the IR check run again.
 
 Each copy draws its power from VDD at 0.70 V (TT) through four VDD bumps
 and returns it through four VSS bumps. The mean current per bump is
-therefore 41.27 mW / 0.70 V / 4 = 14.7 mA, of a total of 59.0 mA per copy
-(sign-off run ``full-5``). The VDD bump at (181.11, 78.06) um lands on
+therefore 41.24 mW / 0.70 V / 4 = 14.7 mA, of a total of 58.9 mA per copy
+(sign-off run ``full-8``). The VDD bump at (181.11, 78.06) um lands on
 three straps and the others on two, so the bumps do not share the current
 evenly, and the sign-off check gives no figure per bump. Eight copies draw
-8 x 59.0 mA = 472 mA through 32 VDD bumps, and 590 mA at 1.25 times the
+8 x 58.9 mA = 471 mA through 32 VDD bumps, and 589 mA at 1.25 times the
 workload power that the drop budget assumes (18.4 mA per bump).
 
 5.4 Supply drop
@@ -473,17 +481,17 @@ workload power. Static drop is linear in current, so the block's limit is
 2.4% at the workload power. The sign-off IR check is static and holds the
 bump points at ideal supplies, so its figure covers the block's own grid
 from the M9 straps to the cells. The share that the block uses and what
-is left for the top are given below (sign-off run ``full-5``).
+is left for the top are given below (sign-off run ``full-8``).
 
 ====  ================  ================  ================  ================
 Rail  At the workload    At 1.25 x power   Budget            Left for the top
 ====  ================  ================  ================  ================
-VDD   1.76% (12.3 mV)   2.20% (15.4 mV)   3% (21.0 mV)      0.80% (5.6 mV)
-VSS   1.83% (12.8 mV)   2.29% (16.0 mV)   3% (21.0 mV)      0.71% (5.0 mV)
+VDD   1.78% (12.5 mV)   2.23% (15.6 mV)   3% (21.0 mV)      0.77% (5.4 mV)
+VSS   1.64% (11.5 mV)   2.06% (14.4 mV)   3% (21.0 mV)      0.94% (6.6 mV)
 ====  ================  ================  ================  ================
 
-The worst points are in the west zone, for VDD at (24.57, 77.49) um and
-for VSS at (24.57, 27.00) um. What is left covers everything between the
+The worst points are in the west zone, for VDD at (24.73, 75.87) um and
+for VSS at (11.34, 28.08) um. What is left covers everything between the
 ideal supply and the block's M9 straps, which is the bumps, the package
 and any distribution of the die's own. Each of the eight copies has its
 own bumps, so their drops inside the outline do not add, but the package
@@ -574,15 +582,15 @@ once the block is idle, and waits as long as the host holds
 1,284 ``clk`` cycles of march and drain. The figures of a whole test are
 given below, in ``clk`` cycles of 1.111 ns with ``tck`` at 50 MHz. The
 first is the testbench figure on the RTL and the second is the project's
-own MBIST check on the final netlist, both from sign-off run ``full-5``.
+own MBIST check on the final netlist, both from run ``full-8``.
 The two measures are explained in Run full-2: Cell Count and MBIST
 Figures, section 2.
 
 ======================================================  ===========  =============
 Measure                                                 clk cycles   Run
 ======================================================  ===========  =============
-Update-DR with MBIST_START = 1 to the ports reopened    1,311        ``full-5``
-Request set to the end of the first MBIST_STATUS scan   2,070        ``full-5``
+Update-DR with MBIST_START = 1 to the ports reopened    1,311        ``full-8``
+Request set to the end of the first MBIST_STATUS scan   2,070        ``full-8``
 that reads busy 0, polling back to back
 ======================================================  ===========  =============
 
@@ -599,16 +607,15 @@ busy by 18 cycles. A poll takes 21 ``tck`` cycles (378 ``clk`` cycles), and
 The block has 16 scan chains from ``scan_in[0]`` to ``scan_in[15]`` and
 ``scan_out[0]`` to ``scan_out[15]``, shifted at the ``clk`` period of the
 shift mode (10,000 ps, 100 MHz). The chains are given below, as the
-project's chain check finds them on the final database of ``full-5``.
-Scan insertion precedes routing, and runs ``full-2`` and ``eco-5`` gave the
-same figures.
+project's chain check finds them on the final database of ``full-8``.
 
 =====================  ==================================================
 Item                   Value
 =====================  ==================================================
 Chains                 16
 Flops per chain        605 or 606, 9,694 in all
-Lockup latches         816 (DLLx1 at every change of clock tree)
+Lockup latches         852 (DLLx1 at every change of clock tree, except
+                       after the falling-edge tdo register)
 Flops off the chains   17 (TAP controller state and ``tap_enable``)
 Longest shift          606 cycles, 6.06 us at 100 MHz
 =====================  ==================================================
@@ -638,10 +645,27 @@ Every chain shifts on the rising edge of ``clk``. The scan inputs and
 ``scan_en`` are applied within 40% of the period after the rising edge,
 and the scan outputs are strobed from 60% of the period. ``scan_en``
 changes between shift and capture in a cycle at the shift period, and the
-shift mode times it with that budget, so it must change between the
-rising edge of ``clk`` and 4,000 ps after it. In run ``full-7`` its paths
-met setup by at least +709.5 ps and hold by at least +16.4 ps at SS, TT
-and FF (Gauja-PFE Test Logic, section 5.2). The tdo register at the head
+shift mode times it with that budget, so it must change between the rising
+edge of ``clk`` and 4,000 ps after it (Gauja-PFE Test Logic, section 5.2).
+The slacks of its paths in the shift mode, to the SE pins of the 9,694
+scan flops and to the test enables of the 131 clock gates, are given below
+(run ``full-8``, on the extraction of its sign-off run).
+
+======  ===============  ===============  ================  ================
+Corner  Setup, SE pins   Hold, SE pins    Setup, gates      Hold, gates
+======  ===============  ===============  ================  ================
+SS      +705.4 ps        +40.0 ps         +5,078.7 ps       +148.4 ps
+TT      +775.3 ps        +21.4 ps         +5,326.0 ps       +103.7 ps
+FF      +815.1 ps        +15.6 ps         +5,440.2 ps       +77.2 ps
+======  ===============  ===============  ================  ================
+
+The worst endpoints are the same at every corner. Setup is least at the
+falling-edge tdo register ``u_test_access.u_tap.tdo_data``, which has half
+a cycle after the budget, and hold is least at
+``u_inflight.g_entry[41].la_stored[6]``, behind an entry clock gate.
+Among the clock gates, setup is least at
+``u_stride.g_stream[3].u_stream_gate.u_icg`` and hold at
+``u_inflight.g_entry[3].u_entry_gate.u_icg``. The tdo register at the head
 of chain 0 captures on the falling edge, after ``scan_en`` has fallen, and
 its captures are not observed at ``scan_out``. ``test_mode`` is set before
 the first shift and changed only
@@ -684,38 +708,50 @@ following from the hand-off.
 8 Open items and limitations
 ============================
 
-Sign-off run ``full-5`` on the final database ends in SIGNOFF PASS. Every
-group passes or has nothing to judge, and the pending list held no row of
-the sign-off command's checks. The worst setup slack is +45.5 ps at SS
-(functional, MBIST and capture modes, into
-``u_tracker.fetch_pending_line[0]``) and the worst hold slack is +9.7 ps
-(every mode, FF, into ``u_pbuf.u_data_ram1``). ``make signoff`` with the
-release bars on the same database and the final views (run
-``full-5-release``, commit d43bae8, with the design inputs of the main
-line) passed the sign-off command, every project check and the
-timing-model check, and so did the same command on commit 91dab3a
-(Release 1.1) from an empty build folder (run ``full-6-release``). The
-pending list is empty. The open items and
-limitations that remain are listed below.
+Sign-off run ``full-8`` on the final database ends in SIGNOFF FAIL. Of its
+34 groups, 26 pass, clocks and record fail, electrical and rebuilt are
+open under rows of the pending list, and frozen, antenna, levels and
+faults have nothing to judge. The run was made without the release bars.
+Clocks and record fail only because nothing fails any longer under their
+rows of the pending list, which date from run ``full-7``. The clock-pin
+slew is within its limit (section 3.3), and the run wrote its figures to
+the record instead of comparing them. Electrical is open on the slew of
+four nets at SS, and rebuilt on the committed Liberty models, as listed
+below. The worst setup slack is +24.2 ps at SS (functional and MBIST
+modes, from ``w_rsp_ready`` into ``u_rsp_out.w_rsp_id[2]``, and +24.7 ps
+in the capture mode). The worst hold slack is +7.5 ps (shift and capture
+modes, FF, from ``tms`` into ``u_test_access.u_tap.state[4]``), and
++10.6 ps between registers in every mode. The open items and limitations
+that remain are listed below.
 
-- The Liberty models (views of ``full-5``) pass the project's check
+- The Liberty models (views of ``full-8``) pass the project's check
   against flat timing at SS, TT and FF, with the early paths timed through
-  the minimum models and the clock-to-output arcs also at 40 fF (sign-off
-  run ``full-5``, 4,191 arcs a corner, worst difference 1.84 ps). The check
+  the minimum models and the clock-to-output arcs also at 40 fF (run
+  ``full-8``, 4,191 arcs a corner, worst difference 2.09 ps). The check
   measures two loads and zero input slew, so other loads rest on the
   seven-point tables. A top that reads the models without the minimum
-  models is optimistic for hold (section 1.3). ``make signoff`` with the
-  release bars (run ``full-5-release``) compared the committed views with
-  those built from the final database and found all 7 equal.
+  models is optimistic for hold (section 1.3). The Liberty models and
+  minimum models committed in ``views/`` are still those of run
+  ``full-5``, so the rebuilt check of sign-off run ``full-8`` finds all six
+  different from those built from the final database, and only the
+  committed abstract equal to its built copy.
+- The max slew at SS is over the limit of 320 ps on 260 pins, at most
+  376.4 ps (sign-off run ``full-8``). They are the outputs of four BUFx2
+  and their 64 loads each. The repair at global routing inserted these
+  buffers for the bound of 64 loads (``fanout15614``, ``fanout15620``,
+  ``fanout15621`` and ``fanout15623``). The worst slew is 273.4 ps at TT
+  and 236.7 ps at FF. The electrical group is open on these pins only
+  under a pending row written for another net of run ``full-7``.
 - The ECO stage stays in the flow ahead of ``make signoff``. In run
-  ``full-5`` it found no path under its 15 ps margin and swapped nothing.
-- The global-route stage estimates with its own M2 and M3 values, and in
-  the flow of run ``full-5`` the estimate is pessimistic on all 20 worst
-  register endpoints, by 13.9 to 41.4 ps, so setup closes at SS without
-  the ECO (Run full-5: Global-Route Estimate and Hold on a Lower Bound,
-  section 5). The repair at global routing therefore resized 1,464 cells,
-  1,265 of them to SLVT. A smaller capacitance step would give some of
-  that margin back and was not tried.
+  ``full-8`` it found no path under its 15 ps margin and swapped nothing.
+- The global-route stage estimates with its own M2 and M3 values. In run
+  ``full-5`` the estimate was pessimistic on all 20 worst register
+  endpoints, by 13.9 to 41.4 ps (Run full-5: Global-Route Estimate and
+  Hold on a Lower Bound, section 5), and that comparison has not been
+  repeated on run ``full-8``. Setup closes at SS without the ECO, and the
+  repair at global routing of run ``full-8`` resized 1,510 cells, 1,354 of
+  them to SLVT. A smaller capacitance step would give some of that margin
+  back and was not tried.
 - The views have the limits of section 1.3. The Liberty models cover the
   functional mode only and carry no OCV derate, the three SPEF files are
   one extraction, the SDCs can only be read with the block netlist, and
@@ -725,21 +761,21 @@ limitations that remain are listed below.
   the supply drop are estimates.
 - Power is taken at TT from activity without cell delays, and the supply
   drop is static. Dynamic drop has not been analysed.
-- The hold left after flat timing at the top is +3.7 to +5.7 ps between
-  registers, on paths into a register file with typical timing only
-  (section 4.3).
+- The hold left after flat timing at the top is +4.6 to +6.6 ps between
+  registers (section 4.3).
 - The kit has no LVS deck. The sign-off LVS traced the metal and vias of
   the GDS to the cells' pins and extracted no device, and it took the
   register files as black boxes with their LEF pins. The DRC deck of
-  sign-off run ``full-5`` ran on 49 of the die's 242 windows, and 44,312
-  markers in 16 rules that stock blocks also break were not judged. Two
-  more draws of 49 windows (runs ``drc5-seed1`` and ``drc5-seed2``) found
-  no judged marker either, and the three covered 111 of the 242 windows.
+  sign-off run ``full-8`` ran on 49 of the die's 242 windows and found no
+  judged marker, and 44,660 markers in 18 rules that stock blocks also
+  break were not judged. On the GDS of run ``full-5``, two more draws of
+  49 windows (runs ``drc5-seed1`` and ``drc5-seed2``) found no judged
+  marker either, and with that run's own draw they covered 111 of the 242
+  windows. They have not been repeated on the GDS of run ``full-8``.
 - No ATPG patterns exist, so the scan fault coverage is not known
   (section 7.6).
 - The scan shift, capture and memory test figures of section 7 were
-  taken on the final netlist of run ``full-5``. Runs ``full-2`` and
-  ``eco-5`` gave the same figures.
+  taken on the final netlist of run ``full-8``.
 - The proof that the scan inputs are unused in capture is a simulation
   without delays. It covers function and says nothing about timing.
 - The bench's reset test keeps the flit layer's credit rule, so a flit
