@@ -11,25 +11,30 @@ credit rules are in the Gauja-PFE Interface, the outline and grid in the
 Gauja-PFE Floorplan, and the TAP, memory test and chains in the Gauja-PFE
 Test Logic.
 
-The final database is the ECO variant of the flow run ``full-8``. Its RTL
+The final database is the ECO variant of the flow run ``full-9``. Its RTL
 drops a return beat that was at the port in the cycle in which the lookup
 allocated its tag's entry (Gauja-PFE Specification, section 4.2).
 ``scan_en`` is timed in the shift mode with 40% of the shift period, and
 the flow repairs the hold of its paths at global routing. The global-route
 stage estimates the wires with its own M2 and M3 values, and its repair
-splits every net of more than 64 loads. Before the last hold repair, each
-clock leaf whose clock-pin slew on that estimate is over 60 ps at the slow
-corner is divided between two buffers, which in run ``full-8`` were the
-four leaves of tracker slots 20, 48, 50 and 19. Hold is then repaired once
-more at the fast corner on a lower bound of the wire parasitics, and
-detailed routing and the final stage follow. The ECO stage swaps the LVT
-logic cells of every path under 15 ps at SS to their SLVT twins against
-the extracted parasitics. In run ``full-8`` it found no such path and
-swapped nothing. The views in ``build/views`` were built from the database
-of ``full-8`` (views of ``full-8``). The LEF abstract, Liberty models and
-minimum models committed in ``views/`` are still those of run ``full-5``,
-and only the abstract equals its built copy (section 8). Figures in these
-notes name the run that made them.
+splits every net of more than 64 loads with BUFx2 buffers. The nets of
+those buffers are left unrepaired by that step, and in run ``full-8`` they
+reached 376.4 ps of slew at SS against the limit of 320 ps. The design
+repair of the flow is therefore run a second time after it, with the same
+10% slew and capacitance margins. In run ``full-9`` the second repair
+found 10 slew violations, resized 5 cells and inserted 17 buffers in 10
+nets. Before the last hold repair, each clock leaf whose clock-pin slew on
+the estimate is over 60 ps at the slow corner is divided between two
+buffers, which in run ``full-9`` were the four leaves of tracker slots 20,
+48, 50 and 19, as in run ``full-8``. Hold is then repaired once more at
+the fast corner on a lower bound of the wire parasitics, and detailed
+routing and the final stage follow. The ECO stage swaps the LVT logic
+cells of every path under 15 ps at SS to their SLVT twins against the
+extracted parasitics. In run ``full-9`` it found no such path and swapped
+nothing. The views in ``build/views`` were built from the database of
+``full-9`` (views of ``full-9``), and the LEF abstract, Liberty models and
+minimum models committed in ``views/`` are the views of ``full-9`` as
+well. Figures in these notes name the run that made them.
 
 1 Views
 =======
@@ -85,7 +90,7 @@ with the driving cells left out, because the tool adds the delay of the
 clock port's driving cell to every arc and the top would count it again.
 The area of each model is the die outline, and its leakage is the block's
 total from the power report at that corner, as given below (views of
-``full-8``).
+``full-9``).
 
 The model command writes one table for each clock-to-output arc, from the
 latest path alone. Its tables also came out up to 28 ps late at 10 fF
@@ -129,9 +134,8 @@ the final netlist at the three corners. The port budgets count from the
 mean clock arrival at the block's registers, and the resolved file names a
 register clock pin near that mean as the reference pin of every input and
 output delay (for example
-``u_tracker.slot_line[14][1]$_SDFFCE_PN0P_/CLK`` for ``clk`` in the
-functional and MBIST modes of ``full-8``). The reference register differs
-by mode.
+``u_tracker.fetch_pending_slot[1]$_SDFF_PN1_/CLK`` for ``clk`` in every
+mode of ``full-9``). The reference register of ``tck`` differs by mode.
 
 1.3 Limits of the views
 -----------------------
@@ -145,7 +149,7 @@ The views have the limits listed below.
   late derate to the block's arcs.
 - A top that reads only ``gauja_pfe_CORNER.lib`` times its early paths with
   the latest clock-to-output arrivals, which is optimistic for hold by up
-  to 21.5 ps at SS and 11.0 ps at FF (at 11.52 fF, views of ``full-8``).
+  to 21.4 ps at SS and 10.9 ps at FF (at 11.52 fF, views of ``full-9``).
   The minimum model must be read beside it.
 - The clock-to-output tables are timed at zero slew on the clock port and
   are indexed by load alone.
@@ -274,14 +278,14 @@ hold on both clocks, with an early derate of 0.95 and a late derate of 1.05
 
 The Liberty models carry the earliest and latest clock arrival from each
 clock pin to the block's clock sinks as its clock tree path. The rising
-edge figures are given below for each corner (views of ``full-8``).
+edge figures are given below for each corner (views of ``full-9``).
 
 ======  ==============  ==============  ==============  ==============
 Corner  ``clk`` min     ``clk`` max     ``tck`` min     ``tck`` max
 ======  ==============  ==============  ==============  ==============
-SS      172.0 ps        312.6 ps        112.1 ps        133.9 ps
-TT      131.0 ps        239.7 ps        84.2 ps         99.7 ps
-FF      107.1 ps        198.4 ps        68.4 ps         80.5 ps
+SS      172.4 ps        312.1 ps        112.1 ps        134.0 ps
+TT      131.3 ps        239.1 ps        84.2 ps         99.9 ps
+FF      107.4 ps        197.8 ps        68.4 ps         80.6 ps
 ======  ==============  ==============  ==============  ==============
 
 The spread of ``clk`` includes the register files, which are clocked
@@ -294,19 +298,19 @@ pin capacitance of ``clk`` is 11.3 fF at SS and 11.8 fF at FF.
 The sign-off clocks check measures the mean clock arrival at the registers
 and the skew of the port registers from that mean. Its figures for
 both clocks in the functional mode are given below (sign-off run
-``full-8``).
+``full-9``).
 
 ======  ==============  ==============  ==============  ==============
 Corner  ``clk`` mean    ``clk`` port    ``tck`` mean    ``tck`` port
         arrival         skew            arrival         skew
 ======  ==============  ==============  ==============  ==============
-SS      279.0 ps        20.2 ps         139.2 ps        18.7 ps
-TT      205.9 ps        15.6 ps         102.6 ps        8.9 ps
-FF      164.4 ps        13.4 ps         81.8 ps         6.7 ps
+SS      279.2 ps        20.0 ps         139.3 ps        18.7 ps
+TT      206.0 ps        15.3 ps         102.7 ps        9.0 ps
+FF      164.5 ps        13.1 ps         81.9 ps         6.8 ps
 ======  ==============  ==============  ==============  ==============
 
 The skew limits are 55.6 ps for ``clk`` (5% of its period) and 1 ns for
-``tck``. The worst slew at a register clock pin is 50.3 ps at TT,
+``tck``. The worst slew at a register clock pin is 51.1 ps at TT,
 against a limit of 60 ps.
 
 3.4 Balancing at the top
@@ -361,15 +365,15 @@ period inside the block after the ``tck`` budget. The tester must hold
 ---------------
 
 The worst hold slack of each mode at the FF corner is given below
-(sign-off run ``full-8``).
+(sign-off run ``full-9``).
 
 =======  ====================  ====================  ====================
 Mode     Scan input path       ``tms`` path          Between registers
 =======  ====================  ====================  ====================
-func     +18.4 ps              +13.3 ps              +10.6 ps
-mbist    +18.4 ps              +13.3 ps              +10.6 ps
-shift    +18.1 ps              +7.5 ps               +10.6 ps
-capture  +18.1 ps              +7.5 ps               +10.6 ps
+func     +17.7 ps              +13.4 ps              +11.1 ps
+mbist    +17.7 ps              +13.4 ps              +11.1 ps
+shift    +18.6 ps              +7.6 ps               +11.1 ps
+capture  +18.6 ps              +7.6 ps               +11.1 ps
 =======  ====================  ====================  ====================
 
 The worst path between registers is the same in every mode, the shift
@@ -381,9 +385,9 @@ the ``tms`` path ends at the TAP state register
 timing checks with no delay outside the block. The ``tms`` path is timed
 at ``tck``, which the shift and capture modes still time although the
 tester holds ``tck`` at 0 in both (section 3.1). Of the other input ports,
-the least hold is +13.7 ps, from ``e_ret_valid`` to ``u_east.land_valid``
-in the shift and capture modes. In the functional mode the worst hold is
-+33.2 ps at SS and +19.0 ps at TT.
+the least hold is +14.1 ps, from ``e_ret_data[127]`` to
+``u_east.land_data[127]`` in the functional and MBIST modes. In the
+functional mode the worst hold is +33.4 ps at SS and +18.2 ps at TT.
 
 4.3 Cost of flat timing
 -----------------------
@@ -392,10 +396,10 @@ On this kit, hold inside a block has been seen 4 to 6 ps worse in flat
 timing at the top than in the block alone, so the block must keep at
 least that margin at FF.
 
-Against the block's worst hold between registers of +10.6 ps (FF, every
-mode), a flat top would keep +4.6 ps to +6.6 ps between registers. The
-scan input paths would keep +12.1 ps to +14.1 ps and the ``tms`` path of
-the scan modes +1.5 ps to +3.5 ps. These port paths have no delay outside
+Against the block's worst hold between registers of +11.1 ps (FF, every
+mode), a flat top would keep +5.1 ps to +7.1 ps between registers. The
+scan input paths would keep +11.7 ps to +13.7 ps and the ``tms`` path of
+the scan modes +1.6 ps to +3.6 ps. These port paths have no delay outside
 the block in the sign-off timing, so at the top their hold also depends on
 the path from the tester pins. The top must time the flat netlist at FF in
 every mode with the block's own constraints.
@@ -413,7 +417,7 @@ and 4 KB strided streams at a round trip of twice the in-flight count,
 then 128 B reads at a 2 KB stride, at one response beat per cycle and one
 64 B read every two cycles. Each register file is counted at 2.0 mW, as
 if it read and wrote in every cycle, because the kit gives no figure. The
-power of one copy is given below by group (sign-off run ``full-8``).
+power of one copy is given below by group (sign-off run ``full-9``).
 
 =========================  ===========
 Group                      Power (mW)
@@ -426,7 +430,7 @@ Total                      41.24
 =========================  ===========
 
 The register-file group holds the fixed 22.0 mW of the 11 register files.
-Apart from that fixed figure, the total splits into 11.12 mW internal,
+Apart from that fixed figure, the total splits into 11.11 mW internal,
 6.60 mW switching and 1.52 mW leakage. The workload lasts 10,982 ns and
 uses 452.9 nJ. The activity comes from a simulation without cell delays,
 so glitch power is left out.
@@ -467,7 +471,7 @@ redone and the IR check run again.
 Each copy draws its power from VDD at 0.70 V (TT) through four VDD bumps
 and returns it through four VSS bumps. The mean current per bump is
 therefore 41.24 mW / 0.70 V / 4 = 14.7 mA, of a total of 58.9 mA per copy
-(sign-off run ``full-8``). The VDD bump at (181.11, 78.06) um lands on
+(sign-off run ``full-9``). The VDD bump at (181.11, 78.06) um lands on
 three straps and the others on two, so the bumps do not share the current
 evenly, and the sign-off check gives no figure per bump. Eight copies draw
 8 x 58.9 mA = 471 mA through 32 VDD bumps, and 589 mA at 1.25 times the
@@ -481,12 +485,12 @@ workload power. Static drop is linear in current, so the block's limit is
 2.4% at the workload power. The sign-off IR check is static and holds the
 bump points at ideal supplies, so its figure covers the block's own grid
 from the M9 straps to the cells. The share that the block uses and what
-is left for the top are given below (sign-off run ``full-8``).
+is left for the top are given below (sign-off run ``full-9``).
 
 ====  ================  ================  ================  ================
 Rail  At the workload    At 1.25 x power   Budget            Left for the top
 ====  ================  ================  ================  ================
-VDD   1.78% (12.5 mV)   2.23% (15.6 mV)   3% (21.0 mV)      0.77% (5.4 mV)
+VDD   1.78% (12.5 mV)   2.22% (15.6 mV)   3% (21.0 mV)      0.78% (5.4 mV)
 VSS   1.64% (11.5 mV)   2.06% (14.4 mV)   3% (21.0 mV)      0.94% (6.6 mV)
 ====  ================  ================  ================  ================
 
@@ -582,15 +586,15 @@ once the block is idle, and waits as long as the host holds
 1,284 ``clk`` cycles of march and drain. The figures of a whole test are
 given below, in ``clk`` cycles of 1.111 ns with ``tck`` at 50 MHz. The
 first is the testbench figure on the RTL and the second is the project's
-own MBIST check on the final netlist, both from run ``full-8``.
+own MBIST check on the final netlist, both from run ``full-9``.
 The two measures are explained in Run full-2: Cell Count and MBIST
 Figures, section 2.
 
 ======================================================  ===========  =============
 Measure                                                 clk cycles   Run
 ======================================================  ===========  =============
-Update-DR with MBIST_START = 1 to the ports reopened    1,311        ``full-8``
-Request set to the end of the first MBIST_STATUS scan   2,070        ``full-8``
+Update-DR with MBIST_START = 1 to the ports reopened    1,311        ``full-9``
+Request set to the end of the first MBIST_STATUS scan   2,070        ``full-9``
 that reads busy 0, polling back to back
 ======================================================  ===========  =============
 
@@ -607,7 +611,7 @@ busy by 18 cycles. A poll takes 21 ``tck`` cycles (378 ``clk`` cycles), and
 The block has 16 scan chains from ``scan_in[0]`` to ``scan_in[15]`` and
 ``scan_out[0]`` to ``scan_out[15]``, shifted at the ``clk`` period of the
 shift mode (10,000 ps, 100 MHz). The chains are given below, as the
-project's chain check finds them on the final database of ``full-8``.
+project's chain check finds them on the final database of ``full-9``.
 
 =====================  ==================================================
 Item                   Value
@@ -649,31 +653,31 @@ shift mode times it with that budget, so it must change between the rising
 edge of ``clk`` and 4,000 ps after it (Gauja-PFE Test Logic, section 5.2).
 The slacks of its paths in the shift mode, to the SE pins of the 9,694
 scan flops and to the test enables of the 131 clock gates, are given below
-(run ``full-8``, on the extraction of its sign-off run).
+(run ``full-9``, on the extraction of its sign-off run).
 
 ======  ===============  ===============  ================  ================
 Corner  Setup, SE pins   Hold, SE pins    Setup, gates      Hold, gates
 ======  ===============  ===============  ================  ================
-SS      +705.4 ps        +40.0 ps         +5,078.7 ps       +148.4 ps
-TT      +775.3 ps        +21.4 ps         +5,326.0 ps       +103.7 ps
-FF      +815.1 ps        +15.6 ps         +5,440.2 ps       +77.2 ps
+SS      +708.1 ps        +39.4 ps         +5,072.5 ps       +147.3 ps
+TT      +779.4 ps        +22.4 ps         +5,314.7 ps       +104.2 ps
+FF      +818.3 ps        +16.3 ps         +5,426.1 ps       +77.2 ps
 ======  ===============  ===============  ================  ================
 
-The worst endpoints are the same at every corner. Setup is least at the
-falling-edge tdo register ``u_test_access.u_tap.tdo_data``, which has half
-a cycle after the budget, and hold is least at
-``u_inflight.g_entry[41].la_stored[6]``, behind an entry clock gate.
-Among the clock gates, setup is least at
-``u_stride.g_stream[3].u_stream_gate.u_icg`` and hold at
-``u_inflight.g_entry[3].u_entry_gate.u_icg``. The tdo register at the head
-of chain 0 captures on the falling edge, after ``scan_en`` has fallen, and
-its captures are not observed at ``scan_out``. ``test_mode`` is set before
-the first shift and changed only
-while ``clk`` and ``tck`` are both low, because it selects the clock of
-the TAP registers in a multiplexer that is not glitch-free. In
-``test_mode`` the tester drives the reset of the clk domain through
-``rst_n`` directly, and ``trst_n`` is held low so that the TAP request and
-``tdo`` stay at 0.
+At the SE pins the worst endpoints are the same at every corner. Setup is
+least at the falling-edge tdo register ``u_test_access.u_tap.tdo_data``,
+which has half a cycle after the budget, and hold is least at
+``u_inflight.g_entry[41].la_stored[6]``, behind an entry clock gate. Among
+the clock gates, setup is least at
+``u_stride.g_stream[3].u_stream_gate.u_icg`` at SS and at
+``u_stride.g_stream[2].u_stream_gate.u_icg`` at TT and FF, and hold at
+``u_inflight.g_entry[3].u_entry_gate.u_icg`` at every corner. The tdo
+register at the head of chain 0 captures on the falling edge, after
+``scan_en`` has fallen, and its captures are not observed at ``scan_out``.
+``test_mode`` is set before the first shift and changed only while ``clk``
+and ``tck`` are both low, because it selects the clock of the TAP
+registers in a multiplexer that is not glitch-free. In ``test_mode`` the
+tester drives the reset of the clk domain through ``rst_n`` directly, and
+``trst_n`` is held low so that the TAP request and ``tdo`` stay at 0.
 
 7.5 Scan inputs in capture
 --------------------------
@@ -708,48 +712,39 @@ following from the hand-off.
 8 Open items and limitations
 ============================
 
-Sign-off run ``full-8`` on the final database ends in SIGNOFF FAIL. Of its
-34 groups, 26 pass, clocks and record fail, electrical and rebuilt are
-open under rows of the pending list, and frozen, antenna, levels and
-faults have nothing to judge. The run was made without the release bars.
-Clocks and record fail only because nothing fails any longer under their
-rows of the pending list, which date from run ``full-7``. The clock-pin
-slew is within its limit (section 3.3), and the run wrote its figures to
-the record instead of comparing them. Electrical is open on the slew of
-four nets at SS, and rebuilt on the committed Liberty models, as listed
-below. The worst setup slack is +24.2 ps at SS (functional and MBIST
-modes, from ``w_rsp_ready`` into ``u_rsp_out.w_rsp_id[2]``, and +24.7 ps
-in the capture mode). The worst hold slack is +7.5 ps (shift and capture
-modes, FF, from ``tms`` into ``u_test_access.u_tap.state[4]``), and
-+10.6 ps between registers in every mode. The open items and limitations
-that remain are listed below.
+Sign-off run ``full-9`` on the final database ends in SIGNOFF OPEN. Of
+its 34 groups, 28 pass, rebuilt is open, and frozen, antenna, levels,
+faults and record have nothing to judge. The run was made without the
+release bars and wrote its figures to the record instead of comparing
+them. Rebuilt is open only because the Liberty models and minimum models
+committed at the time of the run were still those of run ``full-5``, so
+all six differed from those built from the final database and only the
+abstract equalled its built copy. The views of ``full-9`` are now
+committed in ``views/`` and the pending list is empty. The release run,
+``make signoff`` with the release bars from an empty build folder, has
+not been made yet. The electrical group passes, with a worst slew of
+274.8 ps at SS against the limit of 320 ps. The worst setup slack is
++24.5 ps at SS (functional, MBIST and capture modes, from ``w_rsp_ready``
+into ``u_rsp_out.w_rsp_id[2]``). The worst hold slack is +7.6 ps (shift
+and capture modes, FF, from ``tms`` into
+``u_test_access.u_tap.state[4]``), and +11.1 ps between registers in every
+mode. The open items and limitations that remain are listed below.
 
-- The Liberty models (views of ``full-8``) pass the project's check
+- The Liberty models (views of ``full-9``) pass the project's check
   against flat timing at SS, TT and FF, with the early paths timed through
   the minimum models and the clock-to-output arcs also at 40 fF (run
-  ``full-8``, 4,191 arcs a corner, worst difference 2.09 ps). The check
+  ``full-9``, 4,191 arcs a corner, worst difference 2.09 ps). The check
   measures two loads and zero input slew, so other loads rest on the
   seven-point tables. A top that reads the models without the minimum
-  models is optimistic for hold (section 1.3). The Liberty models and
-  minimum models committed in ``views/`` are still those of run
-  ``full-5``, so the rebuilt check of sign-off run ``full-8`` finds all six
-  different from those built from the final database, and only the
-  committed abstract equal to its built copy.
-- The max slew at SS is over the limit of 320 ps on 260 pins, at most
-  376.4 ps (sign-off run ``full-8``). They are the outputs of four BUFx2
-  and their 64 loads each. The repair at global routing inserted these
-  buffers for the bound of 64 loads (``fanout15614``, ``fanout15620``,
-  ``fanout15621`` and ``fanout15623``). The worst slew is 273.4 ps at TT
-  and 236.7 ps at FF. The electrical group is open on these pins only
-  under a pending row written for another net of run ``full-7``.
+  models is optimistic for hold (section 1.3).
 - The ECO stage stays in the flow ahead of ``make signoff``. In run
-  ``full-8`` it found no path under its 15 ps margin and swapped nothing.
+  ``full-9`` it found no path under its 15 ps margin and swapped nothing.
 - The global-route stage estimates with its own M2 and M3 values. In run
   ``full-5`` the estimate was pessimistic on all 20 worst register
   endpoints, by 13.9 to 41.4 ps (Run full-5: Global-Route Estimate and
   Hold on a Lower Bound, section 5), and that comparison has not been
-  repeated on run ``full-8``. Setup closes at SS without the ECO, and the
-  repair at global routing of run ``full-8`` resized 1,510 cells, 1,354 of
+  repeated on run ``full-9``. Setup closes at SS without the ECO, and the
+  repair at global routing of run ``full-9`` resized 1,510 cells, 1,354 of
   them to SLVT. A smaller capacitance step would give some of that margin
   back and was not tried.
 - The views have the limits of section 1.3. The Liberty models cover the
@@ -761,21 +756,21 @@ that remain are listed below.
   the supply drop are estimates.
 - Power is taken at TT from activity without cell delays, and the supply
   drop is static. Dynamic drop has not been analysed.
-- The hold left after flat timing at the top is +4.6 to +6.6 ps between
+- The hold left after flat timing at the top is +5.1 to +7.1 ps between
   registers (section 4.3).
 - The kit has no LVS deck. The sign-off LVS traced the metal and vias of
   the GDS to the cells' pins and extracted no device, and it took the
   register files as black boxes with their LEF pins. The DRC deck of
-  sign-off run ``full-8`` ran on 49 of the die's 242 windows and found no
-  judged marker, and 44,660 markers in 18 rules that stock blocks also
+  sign-off run ``full-9`` ran on 49 of the die's 242 windows and found no
+  judged marker, and 44,332 markers in 18 rules that stock blocks also
   break were not judged. On the GDS of run ``full-5``, two more draws of
   49 windows (runs ``drc5-seed1`` and ``drc5-seed2``) found no judged
   marker either, and with that run's own draw they covered 111 of the 242
-  windows. They have not been repeated on the GDS of run ``full-8``.
+  windows. They have not been repeated on the GDS of run ``full-9``.
 - No ATPG patterns exist, so the scan fault coverage is not known
   (section 7.6).
 - The scan shift, capture and memory test figures of section 7 were
-  taken on the final netlist of run ``full-8``.
+  taken on the final netlist of run ``full-9``.
 - The proof that the scan inputs are unused in capture is a simulation
   without delays. It covers function and says nothing about timing.
 - The bench's reset test keeps the flit layer's credit rule, so a flit
