@@ -465,21 +465,21 @@ the shift period. The shift mode times its paths to every SE pin and to
 the test enable of every clock gate with that budget, and the capture mode
 holds it at 0. ``scan_en`` must therefore change between the rising edge
 of ``clk`` and 4,000 ps after it. The slacks of its paths in the shift
-mode are given in the table below (run ``full-7``, on the sign-off
+mode are given in the table below (run ``full-9``, on the sign-off
 extraction).
 
 =============  ===============  ================  ================
 Corner         Setup, SE pins   Hold, SE pins     Hold, clock gates
 =============  ===============  ================  ================
-SS             +709.5 ps        +38.0 ps          +144.8 ps
-TT             +782.7 ps        +22.6 ps          +103.3 ps
-FF             +821.5 ps        +16.4 ps          +76.3 ps
+SS             +708.1 ps        +39.4 ps          +147.3 ps
+TT             +779.4 ps        +22.4 ps          +104.2 ps
+FF             +818.3 ps        +16.3 ps          +77.2 ps
 =============  ===============  ================  ================
 
 The 9,694 SE pins and the test enables of the 131 clock gates are timed.
 The worst setup path ends at the falling-edge tdo register, which has half
 a cycle after the budget, and the setup slack at the clock gates is at
-least +5,084 ps. The figures come from ``scripts/scan_en_timing.tcl``.
+least +5,072 ps. The figures come from ``scripts/scan_en_timing.tcl``.
 
 The tdo register at the head of chain 0 takes ``scan_in[0]`` on the falling
 edge, half a cycle before the first rising-edge flop takes it from there,
