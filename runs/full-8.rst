@@ -195,4 +195,8 @@ The release run, ``make signoff`` with the release bars from an empty
 build folder on the commit that carries the views of ``full-9``, has not
 been made. Run ``full-9`` did not start from an empty build folder, and
 its synthesis to clock tree are those of ``full-8`` on commit 2cfecc6,
-whose inputs of those stages equal those of the main line.
+whose inputs of those stages equal those of the main line. The clock-tree
+database of ``full-8`` is byte for byte that of ``full-7`` and of run
+``cts-8`` (commit fb3c10f, from an empty build folder), and since fb3c10f
+no input of the stages up to the clock tree has changed, the Makefile's
+list of route-stage inputs apart.
