@@ -174,6 +174,8 @@ full-9          ``make signoff`` with ``--record`` on commit    SIGNOFF OPEN: 28
                 3a62bda, from global routing in the build       under its pending row (committed views of
                 folder of ``full-8``                            ``full-5``); own checks, timing-model check
                                                                 and self-tests pass
+rebuilt-9       ``signoff run --only rebuilt`` on commit        pass, 7 of 7 committed views equal the built
+                23e77b9 with the views of ``full-9``            ones
 ==============  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by
