@@ -34,6 +34,7 @@ full-6            GDS (ECO)           +45.5     0.0        +9.7      0          
 full-7            GDS (ECO)           +23.1     0.0        +7.9      0             0      11,219      full-7
 full-8            GDS (ECO)           +18.85    0.0        +7.5      0             0      11,230      full-8
 full-9            GDS (ECO)           +18.49    0.0        +7.6      0             0      11,235      full-8
+release-3         GDS (ECO)           +18.49    0.0        +7.6      0             0      11,235      full-8
 ================  ==================  ========  =========  ========  ============  =====  ==========  ============
 
 For ``synth-ift`` the area is Yosys's cell area at IFT_ENTRIES 48. For
@@ -71,7 +72,9 @@ bound at global routing, with its figures given as for ``full-4``, and
 fails on the slew of the nets that the load bound made (record
 ``full-8``). Run ``full-9`` repeats it from global routing with a second
 design repair there, and its figures are given the same way (record
-``full-8``, section 3).
+``full-8``, section 3). Run ``release-3`` rebuilt ``full-9`` from an empty
+build folder on commit ecef733, with the same routing and figures (record
+``full-8``, section 4).
 
 2 Sign-off runs
 ===============
@@ -176,6 +179,10 @@ full-9          ``make signoff`` with ``--record`` on commit    SIGNOFF OPEN: 28
                                                                 and self-tests pass
 rebuilt-9       ``signoff run --only rebuilt`` on commit        pass, 7 of 7 committed views equal the built
                 23e77b9 with the views of ``full-9``            ones
+release-3       ``make signoff`` on commit ecef733 with         SIGNOFF PASS: 30 groups pass, rebuilt (7 of 7)
+                ``SIGNOFF_FLAGS=--release`` in a checkout with  and record (22 of 22) included, every figure as
+                an empty build folder                           in ``full-9``; own checks, timing-model check
+                                                                and self-tests pass; 2 h 3 min in all
 ==============  ==============================================  ================================================
 
 Excerpts of these reports are in ``runs/reports``, written by

@@ -188,15 +188,50 @@ SLVT share                      2.80%              2.79%
 Verdict                         FAIL               OPEN (rebuilt)
 ==============================  =================  =================
 
-4 Not yet done
-==============
+4 Release run release-3
+=======================
 
-The release run, ``make signoff`` with the release bars from an empty
-build folder on the commit that carries the views of ``full-9``, has not
-been made. Run ``full-9`` did not start from an empty build folder, and
-its synthesis to clock tree are those of ``full-8`` on commit 2cfecc6,
-whose inputs of those stages equal those of the main line. The clock-tree
-database of ``full-8`` is byte for byte that of ``full-7`` and of run
-``cts-8`` (commit fb3c10f, from an empty build folder), and since fb3c10f
-no input of the stages up to the clock tree has changed, the Makefile's
-list of route-stage inputs apart.
+Run ``release-3`` is ``make signoff NUM_CORES=12 FLOW_CPUS=0-11
+SIGNOFF_JOBS=12 SIGNOFF_OUT=build/signoff/release-3 OWN_CPUS=12-14
+OWN_JOBS=3 SIGNOFF_FLAGS=--release`` on commit ecef733 (the main line with
+the views, record and empty pending list of ``full-9``), in a checkout
+whose build folder was empty. It took 2 h 3 min.
+
+==================  ========  ==================================================
+Stage               Minutes   Result
+==================  ========  ==================================================
+synthesis to tree   14.8      synthesis netlist, placement and clock-tree
+                              databases byte for byte those of ``full-8``
+global route        19.3      the same routing guides and placement as
+                              ``full-9`` and the same log apart from run times
+detailed route      61.7      the same passes as ``full-9``, 0 violations,
+                              447,123 um of wire and 661,871 vias; peak
+                              memory 29.6 GB
+final stage, ECO    4.9       flow's final report +18.5 ps, ECO: 0 swaps
+chains and views    7.5       views built
+sign-off            15.0
+==================  ========  ==================================================
+
+The global-route database is not byte for byte that of ``full-9``. It is
+48 bytes longer, in one internal list of 40 object numbers against 34, while
+its instances, their masters, places and orientations, and every net's
+connections are equal, and so are the routing guides. The views built from
+the final database equal those of ``full-9``: the netlists, LEF, Liberty
+models and SDCs byte for byte, the SPEF files apart from their date line,
+and the GDS record for record apart from its date records.
+
+The sign-off command gave SIGNOFF PASS with 30 groups passing and frozen,
+antenna, levels and faults not applicable
+(``runs/reports/signoff-release-3.txt``). The rebuilt check found the 7
+committed views equal to the built ones, and the record check passed 22
+of 22 items against ``runs/signoff.csv``. Every figure of the
+report equals that of ``full-9``: setup at SS +24.5 ps, hold at FF +7.6
+ps, slew at most 274.8 ps, clock-pin slew 51.1 ps at TT, port skew 49.7
+ps, IR drop 1.78%, power 41.2 mW at TT. The own checks (chains, 852
+lockup latches; utilization 53.09%; SLVT 2.79% of 56,689 cells; scan 16 of
+16 chains; capture; four-state 5 of 5 runs on each netlist; MBIST 2,070
+cycles, 11 of 11 faults named; views), the timing-model check (4,191 arcs a
+corner, worst difference 2.04, 2.09 and 2.03 ps at SS, TT and FF) and
+every self-test passed, each by failing its broken input.
+
+This is the release run of the return-beat and ``scan_en`` repairs.
