@@ -814,3 +814,11 @@ The points below are not checked by the bench.
   element that visits wrong rows in the right number of cycles passes. The
   accesses on each macro port are counted by the MBIST summary of
   Gauja-PFE Test Logic, section 5.5.
+- A copy of a landed half in the cycle of the ``e_req_valid`` that gives
+  its tag to a new read. By the Interface, section 3.2, that beat belongs
+  to the new read. The returns run places copies only in the cycle after a
+  completion (section 7.6).
+- The block at an IFT_ENTRIES other than 48. The bench reads the entry
+  count from PARAMS and accepts 24 to 48, but the test command and
+  sign-off build the block at 48 only, so the cases of section 7.6 have not
+  been run at 24.
