@@ -712,17 +712,14 @@ following from the hand-off.
 8 Open items and limitations
 ============================
 
-Sign-off run ``full-9`` on the final database ends in SIGNOFF OPEN. Of
-its 34 groups, 28 pass, rebuilt is open, and frozen, antenna, levels,
-faults and record have nothing to judge. The run was made without the
-release bars and wrote its figures to the record instead of comparing
-them. Rebuilt is open only because the Liberty models and minimum models
-committed at the time of the run were still those of run ``full-5``, so
-all six differed from those built from the final database and only the
-abstract equalled its built copy. The views of ``full-9`` are now
-committed in ``views/`` and the pending list is empty. The release run,
-``make signoff`` with the release bars from an empty build folder, has
-not been made yet. The electrical group passes, with a worst slew of
+The final database is that of Release 1.2. Release run ``release-3``,
+``make signoff`` with the release bars from an empty build folder, rebuilt
+it and gave SIGNOFF PASS. Of its 34 groups, 30 pass, and frozen, antenna,
+levels and faults have nothing to judge. The rebuilt check found the 7
+committed views equal to those built from the final database, and the
+record check passed 22 of 22 items against the figures of sign-off run
+``full-9``, whose routing and figures ``release-3`` repeated exactly.
+The electrical group passes, with a worst slew of
 274.8 ps at SS against the limit of 320 ps. The worst setup slack is
 +24.5 ps at SS (functional, MBIST and capture modes, from ``w_rsp_ready``
 into ``u_rsp_out.w_rsp_id[2]``). The worst hold slack is +7.6 ps (shift

@@ -626,8 +626,9 @@ self-tests             The self-tests of own-scan (first case), xstate,
 Run ``full-9`` (``make signoff`` on the final database of that flow run,
 whose ECO stage swapped no cell) passed every own check of sections 3 and
 4 and every view check of section 5.1, and each of their self-tests failed
-its broken input. The results are given below. The release run on the
-same design has not been made yet.
+its broken input. The results are given below. Release run
+``release-3`` (``make signoff`` with the release bars from an empty build
+folder) repeated every check with the same results.
 
 ============  ===================================================================
 Check         Result in run ``full-9``

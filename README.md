@@ -20,8 +20,8 @@ it with the congestion map and the layout without the power grid.
 
 ## Status
 
-The main line is not signed off yet. It carries two repairs made after
-Release 1.1, which is still the signed-off hand-off.
+Release 1.2 is the signed-off hand-off of this block (next section). It
+carries two repairs made after Release 1.1.
 
 - The in-flight table drops a return beat that was at the port in the
   cycle in which the lookup allocated its tag's entry, because that read is
@@ -35,30 +35,73 @@ Release 1.1, which is still the signed-off hand-off.
 
 The RTL was frozen at commit 2ebc0a5 and changed once after that, by the
 first repair (commit 58c01a8). The outline is fixed at a die of 212.22 x
-106.11 um (377 rows).
+106.11 um (377 rows). The global-route stage bounds nets at 64 loads,
+repairs slew, capacitance and fanout twice so that the buffers that split
+those nets are sized too, and splits every clock leaf whose clock-pin slew
+on its estimate is over 60 ps at the slow corner (Gauja-PFE Floorplan,
+section 5.1).
 
-The first layout of the repairs (run `full-7`) missed two slew limits, on
-the clock pins of one gated-clock leaf and on one net of 96 loads. The
-global-route stage now bounds nets at 64 loads, repairs slew, capacitance
-and fanout a second time so that the buffers that split those nets are
-sized too, and splits every clock leaf whose clock-pin slew on its
-estimate is over 60 ps at the slow corner (Gauja-PFE Floorplan, section
-5.1). Run `full-9` laid the block out with these steps
-(`runs/full-8.rst`, section 3). Its sign-off gave SIGNOFF OPEN with 28
-groups passing and the rebuilt check open only because the committed views
-were those of Release 1.1: setup at SS +24.5 ps, hold at FF +7.6 ps, slew
-at most 274.8 ps against 320 ps, and clock-pin slew at most 51.1 ps against
-60 ps. The own checks, the timing-model check and every self-test passed.
-The views and recorded figures of `full-9` are now committed (commit
-ed286e3) and the pending list is empty. The release run, `make signoff`
-with the release bars from an empty build folder, has not been made. It
-takes about 2 h 3 min at twelve threads, going by runs `full-8` and
-`full-9`.
+## Release 1.2
+
+Release 1.2 is commit ecef733. Its figures come from sign-off run
+`full-9` (commit 3a62bda, whose views, record and pending list ecef733
+carries) and release run `release-3`: `make signoff NUM_CORES=12
+FLOW_CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_OUT=build/signoff/release-3
+OWN_CPUS=12-14 OWN_JOBS=3 SIGNOFF_FLAGS=--release` on commit ecef733 from
+an empty build folder. It gave SIGNOFF PASS with 30 groups passing, the
+rebuilt check (7 of 7 committed views equal to the built ones) and the
+record check (22 of 22 items against `runs/signoff.csv`) included, and
+frozen, antenna, levels and faults not applicable
+(`runs/reports/signoff-release-3.txt`). Its routing and every sign-off
+figure equal those of `full-9` (`runs/full-8.rst`, section 4). The commits
+after ecef733 change only the README, the run records, a report excerpt
+and the documents' text, none of which the flow or sign-off reads.
+
+Closed:
+- Setup at SS +24.5 ps in the functional, MBIST and capture modes and
+  +291.8 ps in shift, with no ECO swap; hold +7.6 ps at FF in shift and
+  capture, +11.1 ps at FF between registers in every mode, and +24.1 ps
+  at SS.
+- `scan_en` timed in the shift mode at SS, TT and FF with the locked
+  budget: setup at SE pins +708.1 ps and hold +16.3 ps at worst, clock
+  gates' test enables hold +77.2 ps at worst (run `full-9`, Gauja-PFE Test
+  Logic, section 5.2).
+- Slew at most 274.8 ps at SS against 320 ps, clock-pin slew 51.1 ps at TT
+  against 60 ps, port skew 49.7 ps, IR drop 1.78% (VDD) and 1.64% (VSS).
+- The returns run places beats on both sides of the allocation edge
+  (Gauja-PFE Verification, section 7.6). It passes, and failed on the RTL
+  before commit 58c01a8 (commit c500355). Bench (16 of 16 runs), coverage
+  (100% of lines and branches) and mutants (30 of 30) pass.
+- The own checks of scan shift (16 of 16 chains), capture, four-state
+  reset, MBIST (11 of 11 faults named), chains (852 lockup latches),
+  utilization (53.09%) and SLVT share (2.79% of 56,689 cells), and each
+  self-test fails its broken input.
+- The views: GDS, netlists with and without physical cells, the LEF
+  abstract, Liberty models at SS, TT and FF with a minimum model each for
+  early paths, SPEF, the mode SDCs and the tester's chain definitions,
+  built by `make views`. The timing models against flat timing: 4,191 of
+  4,191 arcs a corner, worst difference 2.09 ps (TT).
+- `make signoff` from an empty build folder rebuilds the release and signs
+  it off in 2 h 3 min (run `release-3`).
+
+Open:
+- The flow repeats at twelve threads: the synthesis netlist and the
+  placement and clock-tree databases of `release-3` equal those of
+  `full-8` byte for byte, and its views equal those of `full-9` apart
+  from the date in the SPEF and GDS. It has
+  not been run at another thread count, where detailed routing is not
+  expected to give the same wires.
+- The limitations listed in the Integration notes, section 8, and the
+  points that the testbench does not check (Gauja-PFE Verification,
+  section 10).
+
+To rebuild Release 1.2, check out commit ecef733 and run the command
+above with an empty build folder.
 
 ## Release 1.1
 
-Release 1.1 is commit 91dab3a, the hand-off of this block to chip
-integration. It brings run `full-5` into the main line and replaces the
+Release 1.1 was commit 91dab3a, the hand-off of this block to chip
+integration before Release 1.2. It brought run `full-5` into the main line and replaced the
 database, views, pictures and recorded figures of Release 1.0. Its figures
 come from sign-off run `full-5` (commit efe7358) and release run
 `full-6-release`, `make signoff` with the release bars on commit 91dab3a
@@ -68,8 +111,8 @@ ones) and the record check (22 of 22 figures) included
 (`runs/reports/signoff-full-6-release.txt`). The earlier release run
 `full-5-release` on commit d43bae8 of the branch `full5`, which differs
 from 91dab3a only in the README, run records and a report excerpt, gave
-the same. The main line after 91dab3a carries the repairs of the Status
-section, which Release 1.1 lacks. In Release 1.1 a stray return beat, or a
+the same. Release 1.2 carries the repairs of the Status section, which
+Release 1.1 lacks. In Release 1.1 a stray return beat, or a
 copy of a landed half, that reaches the port in the cycle before the
 `e_req_valid` of its tag's next read is taken as that read's data, and its
 sign-off held `scan_en` constant in every mode, so that its tester must
@@ -124,43 +167,44 @@ the own checks.
 
 ## Targets and results
 
-Each figure names the run that gave it. The result column is that of
-Release 1.1, and the last column that of run `full-9`, the layout of the
-main line with the return-beat and `scan_en` repairs and the slew steps at
-global routing, which has no release run yet. Sign-off runs write `build/signoff/NAME`, and flow runs have
-records in `runs/`. Timing is at the corner and in the mode named, with
-extracted parasitics.
+Each figure names the run that gave it. The Release 1.2 column gives the
+figures of sign-off run `full-9`, which release run `release-3` repeated
+from an empty build folder with every figure equal, and the last column
+those of Release 1.1. Sign-off runs write `build/signoff/NAME`, and flow
+runs have records in `runs/`. Timing is at the corner and in the mode
+named, with extracted parasitics.
 
-| Target | Limit | Result | Run | Main line, run `full-9` (no release run yet) |
+| Target | Limit | Release 1.2 | Run | Release 1.1 (run `full-5` unless named) |
 |---|---|---|---|---|
-| Clock | 900 MHz (1.111 ns) | setup at SS +45.5 ps in func, MBIST and capture, +468.1 ps in shift; flow estimate +3.85 ps at global route | `full-5` | setup at SS +24.5 ps in func, MBIST and capture, +291.8 ps in shift; flow estimate +4.62 ps at global route |
-| Setup margin after the ECO (aim) | >= +10 ps at SS | +45.5 ps, with no cell to swap | `full-5` | +24.5 ps, with no cell to swap |
-| Hold, all modes and corners | >= 0, no worse than before the ECO | +9.7 ps at FF in every mode, +31.6 ps at SS (Release 1.0: +7.8 ps at FF) | `full-5`, `eco-5` | +11.1 ps at FF in func and MBIST, +7.6 ps in shift and capture, +24.1 ps at SS |
-| Cells | about 50,000 | 48,204 synthesized, 56,397 final | `full-2`, `full-5` | 48,204 synthesized, 56,689 final |
-| Response beats per kcycle | >= 999 | 1,000 (strided 1,000) | `full-5` | 1,000 (strided 1,000) |
-| East reads per kcycle | >= 499 | 500 (strided 500) | `full-5` | 500 (strided 500) |
-| Request to east | <= 6 cycles | 4 | `full-5` | 4 |
-| Return to response | <= 8 cycles | 6 | `full-5` | 6 |
-| MBIST through the TAP | <= 19,999 cycles | 1,311 (bench), 2,070 with the status polls (own check on the final netlist) | `full-5` | 1,311 (bench), 2,070 with the status polls |
-| Line and branch coverage | >= 90% | 100%, 100% | `full-5` | 100%, 100% |
-| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `full-5` | 100% (30 of 30), control 100% |
-| Crossings | every crossing listed | 15 of 15 | `full-5` | 17 of 17 |
-| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | `full-5` | 24 of 24 |
-| Equivalence | proved | 6 of 6 | `full-5` | 6 of 6 |
-| Utilization | 53% +- 1 | 53.09% | `full-5` | 53.09% |
-| Die area | 22,518 to 22,519 um2 | 22,518.66 um2 (212.22 x 106.11 um) | `full-5` | 22,518.66 um2 |
-| SLVT share | <= 28% | 2.79% | `full-5` | 2.79% |
-| Scan chains | 16, within one flop | 16 of 605 or 606 flops, 816 lockup latches | `full-5` | 16 of 605 or 606 flops, 852 lockup latches |
-| Scan shift and capture on the final netlist | pass | 16 of 16 chains; capture unchanged with the scan inputs toggling | `full-5` | 16 of 16 chains; capture unchanged with the scan inputs toggling |
-| Port skew and clock slew | sign-off's bounds | port skew 23.8 ps (SS), clock-pin slew 52.0 ps (TT) | `full-5` | port skew 49.7 ps; clock-pin slew 51.1 ps (TT) |
-| Slew, capacitance | Liberty's | met | `full-5` | met, slew at most 274.8 ps (SS) |
-| Static IR drop | <= 2.4% | VSS 1.83%, VDD 1.76% | `full-5` | VDD 1.78%, VSS 1.64% |
-| Power | reported | 41.3 mW at TT on the workload, macros at 2.0 mW each | `full-5` | 41.2 mW at TT |
-| Routing, LVS | clean | clean | `full-5` | clean |
-| DRC | no rule beyond a stock block's | 0 judged markers on 49 windows in each of three draws, 111 distinct windows of 242 | `full-5`, `drc5-seed1`, `drc5-seed2` | 0 judged markers on 49 windows |
-| Own checks on the final netlist | pass | chains, utilization, SLVT, scan, capture, four-state, MBIST (11 of 11 faults named) pass, and each self-test fails its broken input | `full-5`, `full-5-release` | pass, and each self-test fails its broken input |
-| Timing models against flat timing | within 5 ps or 2% | 4,191 of 4,191 arcs a corner at 10 and 40 fF, worst 1.84 ps (TT) | `full-5`, `full-5-release` | 4,191 of 4,191 arcs a corner, worst 2.09 ps (TT) |
-| Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups, from an empty build folder | `full-6-release`, `full-5-release` | not run |
+| Clock | 900 MHz (1.111 ns) | setup at SS +24.5 ps in func, MBIST and capture, +291.8 ps in shift; flow estimate +4.62 ps at global route | `full-9`, `release-3` | setup at SS +45.5 ps in func, MBIST and capture, +468.1 ps in shift; flow estimate +3.85 ps at global route |
+| Setup margin after the ECO (aim) | >= +10 ps at SS | +24.5 ps, with no cell to swap | `full-9`, `release-3` | +45.5 ps, with no cell to swap |
+| Hold, all modes and corners | >= 0, no worse than before the ECO | +11.1 ps at FF in func and MBIST, +7.6 ps in shift and capture, +24.1 ps at SS | `full-9`, `release-3` | +9.7 ps at FF in every mode, +31.6 ps at SS (Release 1.0: +7.8 ps at FF) (`full-5`, `eco-5`) |
+| Cells | about 50,000 | 48,204 synthesized, 56,689 final | `full-9`, `release-3` | 48,204 synthesized, 56,397 final (`full-2`, `full-5`) |
+| Response beats per kcycle | >= 999 | 1,000 (strided 1,000) | `full-9`, `release-3` | 1,000 (strided 1,000) |
+| East reads per kcycle | >= 499 | 500 (strided 500) | `full-9`, `release-3` | 500 (strided 500) |
+| Request to east | <= 6 cycles | 4 | `full-9`, `release-3` | 4 |
+| Return to response | <= 8 cycles | 6 | `full-9`, `release-3` | 6 |
+| MBIST through the TAP | <= 19,999 cycles | 1,311 (bench), 2,070 with the status polls (own check on the final netlist) | `full-9`, `release-3` | 1,311 (bench), 2,070 with the status polls (own check on the final netlist) |
+| Line and branch coverage | >= 90% | 100%, 100% | `full-9`, `release-3` | 100%, 100% |
+| Mutants caught | >= 85% | 100% (30 of 30), control 100% | `full-9`, `release-3` | 100% (30 of 30), control 100% |
+| Crossings | every crossing listed | 17 of 17 | `full-9`, `release-3` | 15 of 15 |
+| Gate-level bench | every run | 24 of 24 on the synthesized and final netlists | `full-9`, `release-3` | 24 of 24 on the synthesized and final netlists |
+| Equivalence | proved | 6 of 6 | `full-9`, `release-3` | 6 of 6 |
+| Utilization | 53% +- 1 | 53.09% | `full-9`, `release-3` | 53.09% |
+| Die area | 22,518 to 22,519 um2 | 22,518.66 um2 (212.22 x 106.11 um) | `full-9`, `release-3` | 22,518.66 um2 (212.22 x 106.11 um) |
+| SLVT share | <= 28% | 2.79% | `full-9`, `release-3` | 2.79% |
+| Scan chains | 16, within one flop | 16 of 605 or 606 flops, 852 lockup latches | `full-9`, `release-3` | 16 of 605 or 606 flops, 816 lockup latches |
+| Scan shift and capture on the final netlist | pass | 16 of 16 chains; capture unchanged with the scan inputs toggling | `full-9`, `release-3` | 16 of 16 chains; capture unchanged with the scan inputs toggling |
+| `scan_en` in the shift mode | input at 40% of the shift period, setup and hold at SS, TT and FF | SE pins: setup +708.1 ps (SS), hold +16.3 ps (FF); clock gates' test enables: hold +77.2 ps (FF), setup at least +5,072 ps | `full-9` | held constant in every mode, not timed |
+| Port skew and clock slew | sign-off's bounds | port skew 49.7 ps; clock-pin slew 51.1 ps (TT) | `full-9`, `release-3` | port skew 23.8 ps (SS), clock-pin slew 52.0 ps (TT) |
+| Slew, capacitance | Liberty's | met, slew at most 274.8 ps (SS) | `full-9`, `release-3` | met |
+| Static IR drop | <= 2.4% | VDD 1.78%, VSS 1.64% | `full-9`, `release-3` | VSS 1.83%, VDD 1.76% |
+| Power | reported | 41.2 mW at TT on the workload, 24.3 mW of it in the 11 macros | `full-9`, `release-3` | 41.3 mW at TT on the workload, macros at 2.0 mW each |
+| Routing, LVS | clean | clean | `full-9`, `release-3` | clean |
+| DRC | no rule beyond a stock block's | 0 judged markers on 49 windows | `full-9`, `release-3` | 0 judged markers on 49 windows in each of three draws, 111 distinct windows of 242 (`full-5`, `drc5-seed1`, `drc5-seed2`) |
+| Own checks on the final netlist | pass | chains, utilization, SLVT, scan, capture, four-state, MBIST (11 of 11 faults named) pass, and each self-test fails its broken input | `full-9`, `release-3` | chains, utilization, SLVT, scan, capture, four-state, MBIST (11 of 11 faults named) pass, and each self-test fails its broken input (`full-5`, `full-5-release`) |
+| Timing models against flat timing | within 5 ps or 2% | 4,191 of 4,191 arcs a corner at 10 and 40 fF, worst 2.09 ps (TT) | `full-9`, `release-3` | 4,191 of 4,191 arcs a corner at 10 and 40 fF, worst 1.84 ps (TT) (`full-5`, `full-5-release`) |
+| Release bars | `signoff run --release` | SIGNOFF PASS, 30 groups, rebuilt 7 of 7 and record 22 of 22 included, from an empty build folder | `release-3` | SIGNOFF PASS, 30 groups, from an empty build folder (`full-6-release`, `full-5-release`) |
 
 ## Tools
 
@@ -175,7 +219,7 @@ checker (`apt-get install rumur`).
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min (1,186 s in a trial of commit 2ccbfa0 on 15 CPUs) |
-| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | about 2 h 3 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3` from an empty build folder, going by runs `full-8` and `full-9`: 17.5 min from synthesis to the clock tree, 17 min of global routing, 53 to 60 min of detailed routing, about 12 min for the final stage, ECO, chains and views, and 15 min for the sign-off run beside the own checks; run `full-7` took 3 h 17 min and run `full-6` of Release 1.1 4 h 44 min, with 1 h 31 min and 2 h 36 min of detailed routing |
+| `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | 2 h 3 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3` from an empty build folder in release run `release-3`: 14.8 min from synthesis to the clock tree, 19.3 min of global routing, 61.7 min of detailed routing, 12.4 min for the final stage, ECO, chains and views, and 15 min for the sign-off run beside the own checks; run `full-6` of Release 1.1 took 4 h 44 min, with 2 h 36 min of detailed routing |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min (10.5 min in run `full-5`) |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
 | `make views-check` | each Liberty model and its minimum model against flat timing at its corner, clock-to-output at 10 and 40 fF, the corners side by side | 16 min on three CPUs (run `model-8`) |
