@@ -785,6 +785,58 @@ the second.
    PASS bench-rule-off: +test=reset +flit_rule_off failed on old data as it must (build 70.1 s, run 0.4 s)
    FAIL bench-rule-off: the run did not fail ("BENCH PASS", build 67.1 s, run 70.7 s)
 
+9.2 Bench runs at 24 in-flight entries in CI
+--------------------------------------------
+
+Sign-off builds the block at its default of 48 in-flight entries, and the
+specification allows 24 to 48. The bench top passes its parameter
+``IFT_ENTRIES`` (default 48) to the block, and reads the size that the
+block was built with from PARAMS. ``make bench-ift24`` runs
+``scripts/bench_ift.sh 24 build/bench_ift24``, which builds the bench as in
+section 9.1 with ``-GIFT_ENTRIES=24`` and makes each of the 12 runs of the
+bench entry of ``design.json``, three side by side on ``CI_CPUS``. It
+passes only when every run prints a PARAMS line with 24 entries and ends
+with ``BENCH PASS``. It fails when the cell models or the build cannot be
+made, when the build takes over 600 s or a run over 300 s, when a run
+exits non-zero, reports another size, ends without a verdict or fails. The
+target is a prerequisite of ``ci``.
+
+The target gave the results below on CPUs 12 to 14. The bad inputs were
+planted in a scratch copy of the repository outside it: the in-flight
+table of the RTL before the return-beat repair (commit 58c01a8), and a
+bench top that does not pass the size to the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - Input
+     - Result
+     - Build
+     - Runs
+   * - the main line
+     - PASS, 12 of 12 runs
+     - 29 s
+     - 64 s
+   * - in-flight table before commit 58c01a8
+     - FAIL, the returns run fails on the data of a stray beat
+     - 28 s
+     - 64 s
+   * - bench top without the parameter
+     - FAIL, PARAMS gives 48 entries in each run
+     - 27 s
+     - 78 s
+   * - ``RUN_TIMEOUT=5``
+     - FAIL, seven runs over 5 s
+     - 27 s
+     - 17 s
+
+The second row printed this line for the returns run.
+
+::
+
+   run +test=returns: BENCH FAIL: model: ID 2 address 0x0f4000001000 line 0 beat 0: data 0x032e84512346d137, expected 0xafd02004f8dbc18d (version 0 to 0) (cycle 4280, 4759000)
+
 10 Not checked
 ==============
 
@@ -818,7 +870,5 @@ The points below are not checked by the bench.
   its tag to a new read. By the Interface, section 3.2, that beat belongs
   to the new read. The returns run places copies only in the cycle after a
   completion (section 7.6).
-- The block at an IFT_ENTRIES other than 48. The bench reads the entry
-  count from PARAMS and accepts 24 to 48, but the test command and
-  sign-off build the block at 48 only, so the cases of section 7.6 have not
-  been run at 24.
+- The block at an IFT_ENTRIES between 24 and 48. The bench runs at 48
+  (sign-off) and at 24 (section 9.2) only.

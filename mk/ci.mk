@@ -2,7 +2,7 @@
 # ci.mk                      Continuous integration targets
 # ============================================================================
 
-.PHONY: ci ci-function ci-early bench-rule-off
+.PHONY: ci ci-function ci-early bench-rule-off bench-ift24
 
 CI_SIGNOFF := build/signoff
 
@@ -69,10 +69,23 @@ bench-rule-off:
 	fi; \
 	echo "PASS bench-rule-off: $(BENCH_RULE_OFF_ARGS) failed on old data as it must ($$times)"
 
+# ----------------------------------------------------------------------------
+# Bench runs at the smallest table size
+# ----------------------------------------------------------------------------
+
+# Sign-off builds the block at its default of 48 in-flight entries. The
+# specification allows 24 to 48, and the beats placed next to an
+# allocation (Gauja-PFE Verification, section 7.6) depend on the table
+# size, so every bench run of design.json is made again at 24 entries.
+BENCH_IFT24 := build/bench_ift24
+
+bench-ift24:
+	@CPUS=$(CI_CPUS) JOBS=3 FLOW_HOME=$(FLOW_HOME) scripts/bench_ift.sh 24 $(BENCH_IFT24)
+
 # Constraints and taps of the globally placed database, in every mode
 ci-early: ci-flow
 	taskset -c $(FLOW_CPUS) signoff run signoff/gauja_pfe.toml --early $(RESULTS)/3_3_place_gp.odb \
 	    --out $(CI_SIGNOFF)/ci_early -j 8
 
-ci: ci-function ci-early bench-rule-off
-	@echo "CI: function, reset run with the credit rule off, flow through global placement, floorplan check and early sign-off passed"
+ci: ci-function ci-early bench-rule-off bench-ift24
+	@echo "CI: function, reset run with the credit rule off, bench runs at 24 in-flight entries, flow through global placement, floorplan check and early sign-off passed"

@@ -3,10 +3,11 @@
 # bench_args.py              Verilator arguments of the bench from design.json
 # ============================================================================
 
-# Usage: python3 scripts/bench_args.py [--period]
+# Usage: python3 scripts/bench_args.py [--period | --runs]
 # Prints the top, timescale, defines, include folders and files of the
 # bench entry, with the RTL and the macro models, or with --period the
-# plusarg of the first clock that every run of the bench is given.
+# plusarg of the first clock that every run of the bench is given, or with
+# --runs the plusargs of each bench run, one run a line.
 
 import json
 import sys
@@ -30,6 +31,13 @@ def main():
 
     if sys.argv[1:] == ["--period"]:
         print(f"+period_ns={design['clocks'][0]['period_ns']}")
+        return
+
+    if sys.argv[1:] == ["--runs"]:
+        runs = bench.get("plusargs") or []
+        if not runs:
+            sys.exit("bench_args.py: design.json names no bench runs")
+        print("\n".join(runs))
         return
 
     arguments = ["--top-module", bench["top"], "--timescale", bench.get("timescale") or "1ns/1ps"]

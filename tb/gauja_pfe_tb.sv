@@ -4,7 +4,12 @@
 
 `timescale 1ns/1ps
 
-module gauja_pfe_tb;
+// IFT_ENTRIES is passed to the block, so that the bench can be built at
+// another table size (make bench-ift24). It is the block's default of 48
+// unless the build sets it. The bench itself reads the size from PARAMS.
+module gauja_pfe_tb #(
+  parameter int IFT_ENTRIES = 48
+);
   import pfe_tb_pkg::*;
 
   // ==========================================================================
@@ -74,7 +79,9 @@ module gauja_pfe_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  gauja_pfe dut (
+  gauja_pfe #(
+    .IFT_ENTRIES  (IFT_ENTRIES)
+  ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .w_req_valid  (w_req_valid),

@@ -54,8 +54,10 @@ record check (22 of 22 items against `runs/signoff.csv`) included, and
 frozen, antenna, levels and faults not applicable
 (`runs/reports/signoff-release-3.txt`). Its routing and every sign-off
 figure equal those of `full-9` (`runs/full-8.rst`, section 4). The commits
-after ecef733 change only the README, the run records, a report excerpt
-and the documents' text, none of which the flow or sign-off reads.
+after ecef733 add the records of that run, and the bench runs at 24
+in-flight entries to the test command (Gauja-PFE Verification, section
+9.2), for which the bench top passes its table size to the block, 48
+unless set. They change no RTL, constraint, flow script or view.
 
 Closed:
 - Setup at SS +24.5 ps in the functional, MBIST and capture modes and
@@ -69,8 +71,9 @@ Closed:
 - Slew at most 274.8 ps at SS against 320 ps, clock-pin slew 51.1 ps at TT
   against 60 ps, port skew 49.7 ps, IR drop 1.78% (VDD) and 1.64% (VSS).
 - The returns run places beats on both sides of the allocation edge
-  (Gauja-PFE Verification, section 7.6). It passes, and failed on the RTL
-  before commit 58c01a8 (commit c500355). Bench (16 of 16 runs), coverage
+  (Gauja-PFE Verification, section 7.6). It passes with the block built
+  at 48 and at 24 in-flight entries, and fails on the RTL before commit
+  58c01a8 at both sizes (commit c500355; section 9.2). Bench (16 of 16 runs), coverage
   (100% of lines and branches) and mutants (30 of 30) pass.
 - The own checks of scan shift (16 of 16 chains), capture, four-state
   reset, MBIST (11 of 11 faults named), chains (852 lockup latches),
@@ -218,7 +221,7 @@ checker (`apt-get install rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min (1,186 s in a trial of commit 2ccbfa0 on 15 CPUs) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the 12 bench runs with the block built at 24 in-flight entries (`make bench-ift24`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min (1,186 s in a trial of commit 2ccbfa0 on 15 CPUs) |
 | `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | 2 h 3 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3` from an empty build folder in release run `release-3`: 14.8 min from synthesis to the clock tree, 19.3 min of global routing, 61.7 min of detailed routing, 12.4 min for the final stage, ECO, chains and views, and 15 min for the sign-off run beside the own checks; run `full-6` of Release 1.1 took 4 h 44 min, with 2 h 36 min of detailed routing |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min (10.5 min in run `full-5`) |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
