@@ -789,22 +789,22 @@ the second.
 --------------------------------------------
 
 Sign-off builds the block at its default of 48 in-flight entries, and the
-specification allows 24 to 48. The bench top passes its parameter
-``IFT_ENTRIES`` (default 48) to the block, and reads the size that the
-block was built with from PARAMS. ``make bench-ift24`` runs
-``scripts/bench_ift.sh 24 build/bench_ift24``, which builds the bench as in
-section 9.1 with ``-GIFT_ENTRIES=24`` and makes each of the 12 runs of the
-bench entry of ``design.json``, three side by side on ``CI_CPUS``. It
-passes only when every run prints a PARAMS line with 24 entries and ends
-with ``BENCH PASS``. It fails when the cell models or the build cannot be
-made, when the build takes over 600 s or a run over 300 s, when a run
-exits non-zero, reports another size, ends without a verdict or fails. The
-target is a prerequisite of ``ci``.
+specification allows 24 to 48. The sign-off command does not accept a
+bench that overrides the design's parameters, so ``make bench-ift24`` runs
+``scripts/bench_ift.sh 24 build/bench_ift24``, which writes a copy of
+``rtl/gauja_pfe.sv`` into that folder with the default of ``IFT_ENTRIES``
+set to 24, and fails unless exactly that one line differs. It builds the
+bench as in section 9.1 with the copy in place of the file, and makes each
+of the 12 runs of the bench entry of ``design.json``, three side by side on
+``CI_CPUS``. The bench reads the table size from PARAMS. The target passes
+only when every run prints a PARAMS line with 24 entries and ends with
+``BENCH PASS``. It fails when the default cannot be set, when the cell
+models or the build cannot be made, when the build takes over 600 s or a
+run over 300 s, and when a run exits non-zero, reports another size, ends
+without a verdict or fails. The target is a prerequisite of ``ci``.
 
 The target gave the results below on CPUs 12 to 14. The bad inputs were
-planted in a scratch copy of the repository outside it: the in-flight
-table of the RTL before the return-beat repair (commit 58c01a8), and a
-bench top that does not pass the size to the block.
+planted in a scratch copy of the repository outside it.
 
 .. list-table::
    :header-rows: 1
@@ -816,19 +816,23 @@ bench top that does not pass the size to the block.
      - Runs
    * - the main line
      - PASS, 12 of 12 runs
-     - 29 s
-     - 64 s
-   * - in-flight table before commit 58c01a8
-     - FAIL, the returns run fails on the data of a stray beat
      - 28 s
-     - 64 s
-   * - bench top without the parameter
+     - 66 s
+   * - the in-flight table before the return-beat repair (commit 58c01a8)
+     - FAIL, the returns run fails on the data of a stray beat
+     - 27 s
+     - 63 s
+   * - PARAMS reporting 48 entries whatever the table size
      - FAIL, PARAMS gives 48 entries in each run
      - 27 s
-     - 78 s
+     - 64 s
+   * - the default of ``IFT_ENTRIES`` written without spaces
+     - FAIL, no single default to set
+     - none
+     - none
    * - ``RUN_TIMEOUT=5``
      - FAIL, seven runs over 5 s
-     - 27 s
+     - 28 s
      - 17 s
 
 The second row printed this line for the returns run.

@@ -4,12 +4,7 @@
 
 `timescale 1ns/1ps
 
-// IFT_ENTRIES is passed to the block, so that the bench can be built at
-// another table size (make bench-ift24). It is the block's default of 48
-// unless the build sets it. The bench itself reads the size from PARAMS.
-module gauja_pfe_tb #(
-  parameter int IFT_ENTRIES = 48
-);
+module gauja_pfe_tb;
   import pfe_tb_pkg::*;
 
   // ==========================================================================
@@ -79,9 +74,7 @@ module gauja_pfe_tb #(
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  gauja_pfe #(
-    .IFT_ENTRIES  (IFT_ENTRIES)
-  ) dut (
+  gauja_pfe dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .w_req_valid  (w_req_valid),

@@ -54,10 +54,10 @@ record check (22 of 22 items against `runs/signoff.csv`) included, and
 frozen, antenna, levels and faults not applicable
 (`runs/reports/signoff-release-3.txt`). Its routing and every sign-off
 figure equal those of `full-9` (`runs/full-8.rst`, section 4). The commits
-after ecef733 add the records of that run, and the bench runs at 24
-in-flight entries to the test command (Gauja-PFE Verification, section
-9.2), for which the bench top passes its table size to the block, 48
-unless set. They change no RTL, constraint, flow script or view.
+after ecef733 add the records of that run, and the bench runs with the
+block built at 24 in-flight entries to the test command (Gauja-PFE
+Verification, section 9.2). They change no RTL, bench, constraint, flow
+script or view.
 
 Closed:
 - Setup at SS +24.5 ps in the functional, MBIST and capture modes and
