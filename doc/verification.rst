@@ -742,7 +742,8 @@ from about four minutes to about one on three CPUs, 16 s of it for the cell
 models. The run that must fail ends in under a second at cycle 305 of the
 first reset round, on the message for ID 249 given in Gauja-PFE Models,
 section 5.1. A reset run that passes takes about 71 s in this build instead
-of 12 s. The whole CI has not been timed with the target.
+of 12 s. The whole CI, with this target and that of section 9.2, took
+604 s on 15 CPUs in a trial of commit 688d999.
 
 The target gave the results below with ``CI_CPUS=12-14``. The second row
 is the reset run without the switch, which the bench passes, so the target

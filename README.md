@@ -221,7 +221,7 @@ checker (`apt-get install rumur`).
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the 12 bench runs with the block built at 24 in-flight entries (`make bench-ift24`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 20 min (1,186 s in a trial of commit 2ccbfa0 on 15 CPUs) |
+| `make ci` | the test command: bench, coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`, the reset run with the flit layer's credit rule off, which must fail (`make bench-rule-off`), the 12 bench runs with the block built at 24 in-flight entries (`make bench-ift24`), the flow through global placement, the floorplan and scan check with its self-test, and `signoff run --early` on the placed database | about 10 min (604 s in a trial of commit 688d999 on 15 CPUs with an empty HOME) |
 | `make signoff` | from a clean checkout: the flow to GDS, the ECO, the chain definitions and the hand-off views from the final database, then the whole `signoff run` beside the project's own checks, the timing models against flat timing, and their self-tests | 2 h 3 min at `NUM_CORES=12 FLOW_CPUS=0-11 OWN_CPUS=12-14 OWN_JOBS=3` from an empty build folder in release run `release-3`: 14.8 min from synthesis to the clock tree, 19.3 min of global routing, 61.7 min of detailed routing, 12.4 min for the final stage, ECO, chains and views, and 15 min for the sign-off run beside the own checks; run `full-6` of Release 1.1 took 4 h 44 min, with 2 h 36 min of detailed routing |
 | `make eco` | the ECO stage on the routed database, into `build/flow/results/asap7/gauja_pfe/eco` | 11 min (10.5 min in run `full-5`) |
 | `make views` | the hand-off views into `build/views`: GDS, netlists, LEF, Liberty models and minimum models and SPEF at SS, TT and FF, an SDC for each mode | 13 min on three CPUs (run `model-7`) |
